@@ -1,0 +1,490 @@
+Concentrator specification
+==========================
+
+The concentrator is the zero-suppressing data concentrator of a 72-channel
+calorimeter front-end in sky130hd. Every 25 ns bunch crossing it takes the
+digitizer's 72 channels in two halves, keeps the channels whose charge is above
+threshold, packs them into 32-bit cell words behind a header word, and stores
+the packet in a FIFO of eight 512x32 SRAM banks. A link formatter drains the
+FIFO at two words per core cycle into 64-bit frames for the serializer. An
+admission loop watches the FIFO occupancy, raises the channel thresholds in
+four levels as the FIFO fills, and drops what does not fit.
+
+The block is one flat level, ``concentrator``, with the parameter ``N_BANKS``
+(default 8, legal 6 to 10). Figures below are for N = 8 unless a formula is
+given. ``SIZE`` is the FIFO size in words, 512 x N.
+
+Clocks, resets and modes
+------------------------
+
+=========  ==========  ===========  ===========  ==============================
+clock      port        func         shift        domain
+=========  ==========  ===========  ===========  ==============================
+clk        ``clk``     12.475 ns    50 ns        all datapath, settings, SRAMs
+pclk       ``pclk``    100 ns       50 ns        APB bridge, pclk side only
+=========  ==========  ===========  ===========  ==============================
+
+clk is twice the bunch clock. pclk comes from slow control and is asynchronous
+to clk. The modes are ``func`` and ``shift``. In shift, ``scan_en`` and
+``scan_mode`` are held at 1. Eight scan chains shift at 20 MHz. Chains 0 to 6
+hold the clk flip-flops, balanced, and chain 7 holds the pclk flip-flops, so no
+chain crosses domains.
+
+Each domain has its own active-low reset: ``rst_n`` for clk and ``presetn``
+for pclk. A reset is asserted asynchronously and released through a two-stage
+reset synchronizer (``reset_sync``). ``scan_mode`` bypasses both synchronizers.
+
+We count clk edges as E1, E2 and so on from the edge that samples a half at the
+port, and we say "cycle n" for the time between edge n and edge n+1. A register
+"after edge n" is its value in cycle n.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` low resets every clk-domain register: occupancy, pointers, level,
+counters, every setting (pending and active copies, to the reset values of
+the register map), the crossing and orbit counters, the formatter, and
+``link_frame`` (all zeros, which is two idle words). SRAM contents are not
+reset and need not be, because only committed positions are read. While the
+clk domain is in reset the ports accept no crossing, and the APB bridge ends
+every transfer with PSLVERR and no effect.
+
+When ``rst_n`` rises between edges k-1 and k, the synchronizer releases the clk
+domain after edge k+1. Edge k+2 is the first edge at which the port registers
+accept a half, so a half presented in the cycle before edge k+2 is the first
+that counts.
+
+``presetn`` low resets only the pclk side of the APB bridge. While it is low
+``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 and no transfer is
+accepted. Settings, counters and the datapath run on untouched. A transfer
+that ``presetn`` cuts short takes full effect or none, never part. The bridge
+accepts a new transfer once the clk side has returned to idle, which takes at
+most eight pclk cycles after ``presetn`` is released.
+
+Function
+--------
+
+Halves and crossings
+~~~~~~~~~~~~~~~~~~~~
+
+Each core cycle brings one half of a crossing on ``dig_data[791:0]``. Slot s
+(0 to 35) is ``dig_data[22s+21:22s]``: charge in bits ``[22s+21:22s+10]``,
+arrival time in ``[22s+9:22s]``. Slot s carries channel s when ``dig_half`` is
+0 (the A half) and channel 36+s when it is 1 (the B half).
+
+An edge starts a crossing when it samples ``dig_valid`` = 1 and ``dig_half`` =
+0 and the edge before did not start one. The next edge is that crossing's B
+slot: if it samples ``dig_valid`` = 1 and ``dig_half`` = 1 its slots are the B
+half, otherwise the crossing's B half is empty. Every other sample is ignored:
+
+* a missing half (``dig_valid`` = 0) carries nothing, and a missing B half
+  leaves a crossing with an empty B half;
+* a lone B half, outside a B slot, is ignored;
+* a repeated A half, sampled in the B slot of the crossing that the previous
+  edge started, is ignored, and the crossing's B half is empty.
+
+Crossings therefore start at most every second edge. In normal running they
+start every second edge.
+
+Crossing number
+~~~~~~~~~~~~~~~
+
+Each crossing carries a 12-bit crossing number. The first crossing after
+reset is number 0 and each later crossing takes the next number, modulo 4096.
+``fc_bcr`` (crossing-counter reset) sampled at an edge restarts the count: the
+crossing that starts at that same edge is number 0, and otherwise the next
+crossing to start is number 0.
+
+Channel compare
+~~~~~~~~~~~~~~~
+
+Channel c passes when its charge is strictly greater than its threshold plus
+the offset of the crossing's level: ``charge > THRESHOLD[c] + OFFSET[level]``,
+with the sum formed in 13 bits, so a sum of 4096 or more passes nothing. A
+threshold of 0xFFF therefore turns a channel off at every level. Both halves of
+a crossing use the same level and the same settings.
+
+Level of a crossing
+~~~~~~~~~~~~~~~~~~~
+
+The admission level register is carried towards the slots through two pipeline
+registers. At an edge that starts a crossing, each slot loads the offset of
+that level, and the crossing keeps it for both halves. A crossing that starts
+at edge a uses the level held after edge a-3. The same two level bits ride with
+the crossing to its header.
+
+Packing
+~~~~~~~
+
+A half packs at most H = min(8, N) cells: the first H passing channels of the
+half, in channel order. Passing channels beyond H are dropped and counted. The
+cell word is:
+
+=========  =======================================
+bits       field
+=========  =======================================
+31:29      type, 3'b010
+28:22      channel number, 0 to 71
+21:10      charge
+9:0        arrival time
+=========  =======================================
+
+A packet is one crossing: the header at offset 0, then the A cells, then the B
+cells, each in channel order. The header word is:
+
+=========  =======================================
+bits       field
+=========  =======================================
+31:29      type, 3'b001
+28:17      crossing number
+16:13      cell count m, 0 to 15
+12:11      level of the crossing
+10         truncation flag
+9:0        zero
+=========  =======================================
+
+Admission
+~~~~~~~~~
+
+A crossing that starts at edge a is admitted at edge a+4 (its E5). Let C_A and
+C_B be its numbers of passing channels (0 to 36 each), K = min(C_A, H) +
+min(C_B, H) the cells packed, CAP = min(15, 2N-1) the most cells a crossing may
+store, O the occupancy after edge a+3, and F = SIZE - O the free words.
+
+* If F = 0 the whole crossing is dropped: no header is stored, the dropped
+  crossing counter rises by one and the dropped cell counter by C_A + C_B.
+* Otherwise the header and m = min(K, CAP, F-1) cells are stored. The
+  truncation flag is set when m < C_A + C_B. A truncated crossing raises the
+  truncated crossing counter by one and the dropped cell counter by
+  C_A + C_B - m.
+
+Cells are dropped from the end of the packet: the stored cells are offsets 1
+to m.
+
+Occupancy and level
+~~~~~~~~~~~~~~~~~~~
+
+The occupancy O counts words (headers and cells) admitted and not yet fetched
+by the formatter. With W(n) the words admitted at edge n (m+1, or 0) and D(n)
+the words that the formatter fetched at edge n,
+
+    O(n+1) = O(n) + W(n+1) - D(n).
+
+So the drain lowers the occupancy one edge after the fetch. The level is the
+number of active watermarks strictly below the new occupancy,
+
+    level(n+1) = [WM1 < O(n+1)] + [WM2 < O(n+1)] + [WM3 < O(n+1)],
+
+using the watermarks active in cycle n. The watermarks need not be ordered.
+The counters in the register map count an admission at edge n at edge n+2,
+and the peak occupancy after edge n is the largest occupancy after any edge
+before n since reset or the last counter clear.
+
+This whole chain (occupancy, free space, cap, sum, occupancy update, watermark
+compares, level) is one clk cycle. The registers that make it are named
+``occupancy``, ``level``, ``admitted_count`` and ``drop`` in admission_control,
+and they keep these names in every netlist:
+
+==================  ========================================================
+register            value after edge n
+==================  ========================================================
+occupancy           O(n), 13 bits
+level               level(n), 2 bits
+admitted_count      W(n), 5 bits: m+1 at an edge that stores a crossing,
+                    0 at every other edge
+drop                1 at an edge that drops a whole crossing, else 0
+==================  ========================================================
+
+FIFO positions
+~~~~~~~~~~~~~~
+
+The write pointer counts positions modulo 2 x SIZE (an extra lap bit). A
+packet stored at edge a+4 takes positions P to P+m, where P is the write
+pointer after edge a+3, and the pointer then advances by m+1. Position p lives
+in bank p mod N at row (p div N) mod 512. The offsets 0 to N-1 of the packet
+are written by the SRAMs at edge a+5 and offsets N to 2N-1 at edge a+6. Any N
+consecutive positions fall in N different banks, so each bank takes at most one
+word per edge.
+
+The formatter's commit pointer is the write pointer two edges late: after edge
+n it equals the write pointer after edge n-2. The committed words are those
+between the read pointer and the commit pointer.
+
+Input port to bank write is six edges for the first cells: the A cells at
+offsets up to N-1 are written at E6, and the last possible A cell (offset N,
+only when the A half packs N cells) at E7, six edges after its E1.
+
+Link formatter
+~~~~~~~~~~~~~~
+
+``link_frame[63:32]`` is slot 0 and ``link_frame[31:0]`` slot 1, sent in that
+order. Each slot carries one word:
+
+=======  ==========  ==========================================================
+type     word        contents
+=======  ==========  ==========================================================
+3'b000   idle        all 32 bits zero
+3'b001   header      as above
+3'b010   cell        as above
+3'b011   CRC         bits 15:0 the packet's CRC-16, bits 28:16 zero
+3'b100   orbit       bits 15:0 the orbit count, bits 28:16 zero
+=======  ==========  ==========================================================
+
+Fetch. Let R be the read pointer, C(n) the committed words in cycle n, and S(n)
+the words fetched and not yet placed in a frame. At edge n+1 the formatter
+fetches k = min(2, C(n)) words, positions R and R+1, provided S(n) + 2 <= 16;
+otherwise it fetches none. k is also D(n+1), the drain of the occupancy, and
+the read pointer advances by k. A word fetched at edge f is read by its SRAM at
+edge f+1, registered beside the SRAM at f+2, carried over one of two read buses
+and held in the formatter's 16-word buffer from edge f+3, so it can go into
+the frame that edge f+4 puts on ``link_frame``.
+
+Framing. At each edge the frame for the next cycle is built from the buffered
+words available in the cycle before, slot 0 first, then slot 1. For each slot,
+the first rule that applies gives its word:
+
+1. a CRC is due: send the CRC word, and restart the CRC;
+2. no packet is open and an orbit marker is pending: send the marker and clear
+   the pending flag;
+3. a buffered word remains: send it, in FIFO order, and fold it into the CRC.
+   A header opens a packet of m cells. The packet closes after its last cell,
+   or at once when m = 0, and a CRC is then due;
+4. otherwise send an idle word.
+
+So a packet goes out as its header, its m cells and its CRC word. Idle words
+may fall between a packet's words when the buffer runs dry, and are not part
+of the CRC. A marker never falls inside a packet or between a packet and its
+CRC word.
+
+CRC-16. Polynomial 0x1021, initial value 0xFFFF, no reflection and no final
+XOR (CRC-16/CCITT-FALSE), over the header and the cells of the packet, each
+word fed most significant bit first.
+
+Orbit markers. ``fc_orbit`` sampled at edge e makes a marker pending from edge
+e+2, so the earliest frame that can carry it is the one that edge e+3 puts out.
+The orbit count counts ``fc_orbit`` samples since reset, modulo 65536. It rises
+at edge e+2, and a marker carries the count as it stands in the cycle before
+the marker is sent. A second ``fc_orbit`` while a marker is still pending does
+not add a marker; the one marker carries the later count.
+
+Read latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stated read latency L is 5: a word that is committed in cycle t can be on
+``link_frame`` in cycle t+5 (fetch at edge t+1, frame out at edge t+5).
+
+``link_busy_permille`` is measured over the sustained workload after its first
+2,000 cycles: for each cycle t in which the FIFO holds at least two committed
+words (C(t) >= 2), the frame in cycle t+5 is counted, and the figure is the
+share, in thousandths, of the counted slots that carry anything but an idle
+word. The specification asks for at least 990.
+
+Net drain. The link carries 2 words a cycle, 4 a crossing. Every stored
+crossing of m cells costs m+2 slots (header, cells, CRC), so a busy link
+drains 4(m+1)/(m+2) FIFO words per crossing time: 3 words at m = 2, and a
+little less once orbit markers are counted (one per 3,564 crossings). The link
+keeps pace while the mean stored cells per crossing stay at or below 2. The
+watermarks and the sustained workload are set from this figure: at a mean of
+more than 2 cells the FIFO fills, the level rises, and the offsets bring the
+mean back down.
+
+Settings and when they apply
+----------------------------
+
+Every setting has a pending copy, which APB writes and reads, and an active
+copy, which the datapath uses. The active copies load from the pending copies
+together, at one apply edge, so the crossing at which a change starts is known
+at the ports:
+
+* ``fc_orbit`` sampled at edge e arms the apply;
+* the apply edge is the first edge at or after e+2 that starts a crossing;
+* thresholds and offsets apply from the crossing that starts at the apply
+  edge, for both its halves;
+* watermarks apply to the level computed at the edge after the apply edge and
+  later;
+* the pending values used are those after the edge before the apply edge, so a
+  write that lands on the apply edge itself waits for the next orbit.
+
+A write always lands at a clk edge before the transfer completes on APB, so a
+write that completes before ``fc_orbit`` is presented is applied at that orbit.
+The counter clear in CONTROL acts at once, not at an orbit.
+
+APB access
+----------
+
+The APB slave follows APB3 with wait states and PSLVERR. The bridge in pclk
+holds each transfer with ``apb_pready`` low and passes it to the clk side over
+a four-phase level handshake (request and acknowledge, each through a
+two-flop synchronizer). The address, write data and direction are held stable
+by the protocol and cross as data qualified by the request, and the read data
+is registered in clk before the acknowledge and crosses back the same way.
+
+The clk side does each access at one clk edge: a write lands at that edge, and
+a read returns register values as they stand in the cycle before it. A counter
+read therefore includes every increment up to the edge before the access, and
+an increment at the access edge shows in the next read. A transfer takes about
+four to five pclk cycles, and back-to-back transfers about eight each, because
+the handshake returns to idle between them.
+
+PSLVERR, with no effect, ends a transfer to an unmapped address, a write to a
+read-only register, an address with ``apb_paddr[1:0]`` not zero, and every
+transfer while the clk domain is in reset. After the clk domain leaves reset,
+the clk side accepts requests only once it has seen the request low, so a
+request left over from before the reset never runs. Until the bridge sees the
+clk side ready again a transfer may end with PSLVERR; from eight pclk cycles
+after ``rst_n`` is released every transfer ends normally.
+
+The register map is in the Concentrator interface document.
+
+Pipeline
+--------
+
+======  ===============  ======================================================
+edge    stage            work
+======  ===============  ======================================================
+E1      port             ``dig_*`` and ``fc_*`` registered at the pins;
+                         crossing start decided
+E2      compare          charge > threshold + offset in each slot; pass bit and
+                         22-bit payload registered
+E3      prefix           pass bits and payloads at the centre; ranks (how many
+                         passing slots lie below) and the half's count
+E4      select A         the A half's cells compacted by rank and rotated onto
+                         the lanes; each lane holds its A cell
+E5      admit            the B half compacted and rotated; the crossing
+                         admitted; header and write enables into the lane
+                         registers
+E6      write 1          SRAMs store packet offsets 0 to N-1
+E7      write 2          SRAMs store offsets N to 2N-1
+======  ===============  ======================================================
+
+Compaction and rotation. The crossbar picks, for each rank r below H, the
+passing slot of rank r, and rebuilds the channel number from the slot index
+and the half. It then rotates these words onto the lanes so that the cell at
+packet offset q goes to lane (P + q) mod N. For the A half q = 1 + r, and for
+the B half q = 1 + min(C_A, H) + r.
+
+Lanes. Lane L holds at most two words of a packet: offset q1 = (L - P) mod N in
+its first row and q1 + N in its second. The header goes to lane P mod N on its
+own bus from admission_control, because the B cell at offset N can land in the
+header's lane in the same cycle (whenever min(C_A, H) < N <= K). At E5 the lane
+loads its first-row word into the register that drives the SRAM's write pins,
+and its second-row word into a staging register, which moves to the pin
+register at E6. Row addresses follow from the positions: lane L's first word is
+at row P div N when L >= P mod N and one row later otherwise.
+
+Read buses. The formatter reads two consecutive positions a cycle, which lie in
+two different banks, over two 32-bit read buses that run along the south band
+as AND-OR chains with a tap at each bank. Each bank's port 1 data is registered
+in a strip beside its ``dout1`` pins, on the rising edge after the read (the
+SRAM gives data after the falling edge). The formatter never reads a position
+before its write edge has passed, so no bank reads and writes one row at one
+edge.
+
+Sizes and margins
+-----------------
+
+==========================  ==================================================
+item                        figure
+==========================  ==================================================
+core area                   (cell area + N x 284,538 um2) / 0.46, aspect 4:1;
+                            about 4,820 x 1,205 um at N = 8 and 0.40 mm2 of
+                            cells
+SRAM                        416.5 x 683.1 um turned R270, 57% of the height;
+                            pitch about 603 um, channels about 186 um
+north band                  about 400 um: 1,176 met1 and 588 met3 tracks,
+                            about 1,550 after the rails
+wires at the cut west of    about 630: 414 payload and pass, 128 lane data, 22
+the crossbar                header, enables, level and offsets, settings bus;
+                            about 41% of the tracks, against an aim of 50%
+usable logic per cycle      about 10.5 ns of 12.475 after uncertainty, setup
+                            and OCV
+repeated wire at ss         about 0.5 ns per mm (to be measured)
+longest hops                port to centre 2.4 mm (E2 to E3), centre to lane
+                            2.4 mm (E3 to E4 and E4 to E5)
+digitizer input             7.5 ns left after the 5.0 ns budget, so the port
+                            register sits at the pin
+link output                 6.9 ns left after the 5.6 ns budget, so the output
+                            register sits at the pin
+admission loop slack        at least 1.5 ns at placement, kept for the
+                            hysteresis revision
+admission peak              2N words in two cycles, one per bank per cycle
+==========================  ==================================================
+
+The 400 um band follows from the height left over: 1,205 um less the 683 um
+SRAM, its halos and the 100 um south band. At N = 6 the core is only about
+1,070 um tall, which leaves about 265 um above rotated SRAMs, so at N = 6 the
+SRAMs go unrotated (MX, write port north) in one row. N = 7 needs its band's
+track budget checked at trial placement first.
+
+Floorplan
+---------
+
+The core is a 4:1 rectangle with its long edges north and south, started at
+46% utilization. The digitizer pins run along the north edge in slot order,
+slot 0 at the west end, with ``dig_valid`` and ``dig_half`` at the centre, so
+that the digitizer's wires stay straight. The link pins sit at the centre of
+the south edge. Clocks, resets, fast commands, APB and scan pins are on the
+west edge. Pins are on met2 or met3.
+
+==============  ===========================================================
+band            contents
+==============  ===========================================================
+north           slot_compare along the edge under its pins, crossbar, prefix
+                and admission_control at the centre, config_regs beside
+                admission_control, bank_lane above each SRAM
+SRAM row        N macros, turned R270, in one row with halos
+south           read registers beside each ``dout1``, read buses,
+                link_formatter and the output register at the link pins
+==============  ===========================================================
+
+Each channel between two SRAMs carries one SRAM's read wires on its west side
+and the next SRAM's write wires on its east side. Soft blockages keep filler
+logic out of the channels below the lane registers, except for the read
+register strips. Spare cells for a later functional change sit beside
+admission_control. Signals use met1 to met4. met5 carries the power grid only.
+
+Power grid. met1 rails, met4 straps north to south and met5 straps east to
+west. The rotated SRAM's ring has its met4 bars running east to west, so met5
+straps are laid along those bars with via4 arrays. The grid is fed at the
+block's edges, where a chip's grid would join it. The static drop limit is 3%
+per rail, with 6 mW for each SRAM added to what its typical Liberty already
+charges; this rests on the SRAM's typical-only model and is an estimate.
+
+Clock tree. clk enters on the west edge. A buffered trunk runs along the north
+band to the centre and the tree builder balances below it. The SRAM clock pins
+are leaves of the same tree. Port registers stay near the mean arrival for the
+port budgets.
+
+Timing targets
+--------------
+
+Setup at ss, 1.60 V, 100 C with 5% OCV; hold there and at ff. Uncertainty for
+setup 0.35 ns on clk and 3 ns on pclk, 50 ps for hold.
+
+==================  ==========  ================================================
+port group          clock       delay
+==================  ==========  ================================================
+``dig_*``           clk         input 5.0 ns
+``fc_*``            clk         input 6.2 ns
+``apb_*``           pclk        input and output 40 ns
+``link_*``          clk         output 5.6 ns
+==================  ==========  ================================================
+
+The SRAM address and mask pins carry a 0.04 ns slew limit that no cell meets
+at ss. Each of these pins gets a buffer of its own, and the repair steps read a
+run-time copy of the Liberty without that limit.
+
+Hysteresis revision
+-------------------
+
+Both revisions ship. In the base revision the level follows the occupancy as
+above. In the hysteresis revision a 6-bit field HYSTERESIS in
+WATERMARK_CONTROL (reserved and reading 0 in the base revision) holds the
+level up as the occupancy falls. Let U be the level that the base rule gives
+for the new occupancy, and L the current level. When U >= L the level becomes
+U. When U < L the level falls to U only once the occupancy is below the
+watermark of level L (WM_L) minus HYSTERESIS; otherwise it stays at L. The
+difference WM_L - HYSTERESIS is formed signed and one bit wider and is taken
+as at least 1. So when HYSTERESIS is at or above WM_L (for example WM1 = 40 and
+HYSTERESIS = 63) the level falls once the FIFO is empty, rather than never, and
+no unsigned wrap can let it fall early.
