@@ -1,0 +1,6 @@
+# Functional mode
+set clk_period 12.475
+set pclk_period 100.0
+set scan_level 0
+
+source constraints/concentrator.sdc
