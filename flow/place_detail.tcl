@@ -1,0 +1,39 @@
+# Repair and detailed placement
+source flow/common.tcl
+load_stage
+
+set block [ord::get_db_block]
+
+# conb_1 beside some cells breaks npc.2 in the kit's rules
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+estimate_parasitics -placement
+report_stage_timing place_detail_before_repair
+
+# Every switching port gets its own buffer; repair then sizes the nets, the
+# scan enable tree among them, against slew, capacitance and fanout.
+buffer_ports -inputs -outputs
+repair_design
+repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
+detailed_placement
+
+# Timing is repaired on legal places, because the regions and the SRAM rows
+# push some repair buffers far from where they were put.
+estimate_parasitics -placement
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone,split"
+detailed_placement
+
+# Rebuffering can leave long nets on small drivers, so slew is repaired
+# again and the paths it slowed are looked at once more.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage_timing place_detail
+report_design_area
+save_stage

@@ -1,0 +1,72 @@
+# Flow settings by stage
+
+# kit
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
+export TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export SC_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+export LIB_SLOW = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export LIB_FAST = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export SRAM_NAME = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_KIT_LEF = $(SRAM_KIT)/lef/$(SRAM_NAME).lef
+SRAM_KIT_LIB = $(SRAM_KIT)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
+export SRAM_LEF = $(BUILD)/kit/$(SRAM_NAME).lef
+export SRAM_LIB = $(BUILD)/kit/$(SRAM_NAME)_TT_1p8V_25C.lib
+
+# Probe cells carry metal on every layer and lpflow cells belong to power domains.
+export DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+
+export THREADS ?= 8
+export SDC_FILE = constraints/func.sdc
+SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/concentrator.sdc
+COMMON_SETTINGS = PLATFORM_DIR TECH_LEF SC_LEF LIB_SLOW LIB_FAST SRAM_NAME DONT_USE_CELLS SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+# synthesis
+export SYNTH_EFFORT = medium
+export SYNTH_SDC = $(SDC_FILE)
+SYNTH_SETTINGS = N_BANKS SYNTH_EFFORT DONT_USE_CELLS
+
+# floorplan
+export CORE_UTILIZATION = 0.46
+export CORE_ASPECT = 4.0
+export CORE_MARGIN = 10
+export SOUTH_BAND = 100
+export NORTH_BAND_MIN = 300
+export MACRO_HALO = 10
+export MACRO_TOP_PITCH = 6.9
+export MACRO_TOP_OFFSET = 0.8
+export READ_STRIP = 30
+export TAP_DISTANCE = 14
+export PIN_LAYER_NORTH_SOUTH = met2
+export PIN_LAYER_WEST = met3
+export LINK_PIN_PITCH = 5.52
+export ADMISSION_REGION = 160 120
+export SLOT_DEPTH = 50
+export LANE_DEPTH = 80
+export SPARE_CELLS = nand2_2 8 nor2_2 8 inv_2 8 a21oi_2 6 o21ai_0 6 mux2_2 4 xor2_2 4 buf_4 4 sdfrtp_1 8
+FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SOUTH_BAND NORTH_BAND_MIN MACRO_HALO MACRO_TOP_PITCH \
+    MACRO_TOP_OFFSET READ_STRIP TAP_DISTANCE PIN_LAYER_NORTH_SOUTH PIN_LAYER_WEST LINK_PIN_PITCH ADMISSION_REGION SLOT_DEPTH LANE_DEPTH SPARE_CELLS
+
+# power grid
+export PDN_RAIL_WIDTH = 0.48
+export PDN_M4_WIDTH = 1.6
+export PDN_M4_PITCH = 110.4
+export PDN_M5_WIDTH = 3.2
+export PDN_M5_PITCH = 55.2
+export PDN_MACRO_STRAP = 1.6
+PDN_SETTINGS = PDN_RAIL_WIDTH PDN_M4_WIDTH PDN_M4_PITCH PDN_M5_WIDTH PDN_M5_PITCH PDN_MACRO_STRAP
+
+# scan
+export SCAN_CLK_CHAINS = 7
+SCAN_SETTINGS = SCAN_CLK_CHAINS
+
+# placement
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export PLACE_DENSITY = 0.55
+export PLACE_SEED = 1
+PLACE_SETTINGS = PLACE_DENSITY PLACE_SEED
+
+# global-route estimate after placement
+export ROUTE_ADJUST = met1 0.45 met2 0.35 met3 0.1 met4 0.1
+CONGESTION_SETTINGS = ROUTE_ADJUST
