@@ -87,7 +87,9 @@ address         name                    kind  bits   reset and meaning
 0x310           OCCUPANCY               RO    12:0   occupancy now
 0x314           STATUS                  RO    1:0    level now
                                               8      an apply is armed and not
-                                                     yet done
+                                                     yet done, from the edge
+                                                     that samples ``fc_orbit``
+                                                     until its apply edge
 0x318           INFO                    RO    3:0    N_BANKS
 ==============  ======================  ====  =====  ==========================
 

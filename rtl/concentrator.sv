@@ -143,6 +143,7 @@ module concentrator #(
     .thr_rdata           (thr_rdata),
     .apply_now           (apply_now),
     .apply_armed         (apply_armed),
+    .orbit_q             (orbit_q),
     .level_p2            (level_p2),
     .offset_load         (offset_load),
     .watermark1          (watermark1),

@@ -27,6 +27,7 @@ module config_regs
 
   input  logic        apply_now,
   input  logic        apply_armed,
+  input  logic        orbit_q,
   input  logic [1:0]  level_p2,
   output logic [11:0] offset_load,
   output logic [12:0] watermark1,
@@ -148,7 +149,9 @@ module config_regs
       read_data[12:0] = occupancy;
     end
     if (hit_status) begin
-      read_data[8]   = apply_armed;
+      // An orbit arms the apply at the edge that samples it, one edge
+      // before the armed register follows.
+      read_data[8]   = apply_armed | orbit_q;
       read_data[1:0] = level;
     end
     if (hit_info) begin
