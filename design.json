@@ -1,0 +1,61 @@
+{
+  "top": "concentrator",
+  "files": [
+    "rtl/concentrator_pkg.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_bank.sv",
+    "rtl/apb_bridge.sv",
+    "rtl/config_regs.sv",
+    "rtl/crossing_counter.sv",
+    "rtl/slot_compare.sv",
+    "rtl/compaction_crossbar.sv",
+    "rtl/admission_control.sv",
+    "rtl/bank_lane.sv",
+    "rtl/link_formatter.sv",
+    "rtl/concentrator.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 12.475, "target_ns": 12.475},
+    {"port": "pclk", "period_ns": 100, "target_ns": 100}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "presetn", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "concentrator_tb",
+    "files": [
+      "model/concentrator_model.sv",
+      "tb/apb_master.sv",
+      "tb/link_monitor.sv",
+      "tb/concentrator_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 15,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=full +seed=2",
+      "+test=lanes +seed=3",
+      "+test=watermark +seed=4",
+      "+test=reset +seed=5",
+      "+test=reset +seed=6",
+      "+test=settings +seed=7",
+      "+test=halves +seed=8",
+      "+test=random +seed=9",
+      "+test=random +seed=10",
+      "+test=armed +seed=11"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/concentrator_model.sv",
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_link_busy_permille", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
