@@ -8,36 +8,36 @@ input is sampled and every output driven on the rising edge of its clock.
 Ports
 -----
 
-==================  =====  ======  ====  ====================================
-port                width  dir     clock side and use
-==================  =====  ======  ====  ====================================
-``clk``             1      in      --    west; core clock, 80.16 MHz
-``rst_n``           1      in      --    west; clk-domain reset, active low,
-                                         asynchronous assert
-``pclk``            1      in      --    west; APB clock, 10 MHz
-``presetn``         1      in      --    west; pclk-domain reset, active low
-``dig_data``        792    in      clk   north, slot order, slot 0 west;
-                                         36 slots of charge (12) and time (10)
-``dig_valid``       1      in      clk   north, centre; the half is valid
-``dig_half``        1      in      clk   north, centre; 0 for channels 0-35,
-                                         1 for channels 36-71
-``fc_bcr``          1      in      clk   west; crossing-counter reset
-``fc_orbit``        1      in      clk   west; orbit signal
-``apb_psel``        1      in      pclk  west
-``apb_penable``     1      in      pclk  west
-``apb_pwrite``      1      in      pclk  west
-``apb_paddr``       12     in      pclk  west; byte address
-``apb_pwdata``      32     in      pclk  west
-``apb_prdata``      32     out     pclk  west
-``apb_pready``      1      out     pclk  west
-``apb_pslverr``     1      out     pclk  west
-``link_frame``      64     out     clk   south, centre; bits 63:32 go first
-``scan_en``         1      in      --    west; scan shift enable
-``scan_mode``       1      in      --    west; test mode, bypasses the reset
-                                         synchronizers
-``scan_in``         8      in      --    west; one per chain
-``scan_out``        8      out     --    west; one per chain
-==================  =====  ======  ====  ====================================
+==================  =====  ======  =====  =====================================
+port                width  dir     clock  side and use
+==================  =====  ======  =====  =====================================
+``clk``             1      in      --     west; core clock, 80.16 MHz
+``rst_n``           1      in      --     west; clk-domain reset, active low,
+                                          asynchronous assert
+``pclk``            1      in      --     west; APB clock, 10 MHz
+``presetn``         1      in      --     west; pclk-domain reset, active low
+``dig_data``        792    in      clk    north, slot order, slot 0 west;
+                                          36 slots of charge (12) and time (10)
+``dig_valid``       1      in      clk    north, centre; the half is valid
+``dig_half``        1      in      clk    north, centre; 0 for channels 0-35,
+                                          1 for channels 36-71
+``fc_bcr``          1      in      clk    west; crossing-counter reset
+``fc_orbit``        1      in      clk    west; orbit signal
+``apb_psel``        1      in      pclk   west
+``apb_penable``     1      in      pclk   west
+``apb_pwrite``      1      in      pclk   west
+``apb_paddr``       12     in      pclk   west; byte address
+``apb_pwdata``      32     in      pclk   west
+``apb_prdata``      32     out     pclk   west
+``apb_pready``      1      out     pclk   west
+``apb_pslverr``     1      out     pclk   west
+``link_frame``      64     out     clk    south, centre; bits 63:32 go first
+``scan_en``         1      in      --     west; scan shift enable
+``scan_mode``       1      in      --     west; test mode, bypasses the reset
+                                          synchronizers
+``scan_in``         8      in      --     west; one per chain
+``scan_out``        8      out     --     west; one per chain
+==================  =====  ======  =====  =====================================
 
 Timing at the ports: ``dig_*`` arrive at most 5.0 ns and ``fc_*`` at most
 6.2 ns after the clk edge; ``link_frame`` must be valid 5.6 ns before the next

@@ -1,0 +1,142 @@
+Design review
+=============
+
+Before any RTL was written, the plan was read by reviewers who had no part in
+it and had only the requirements and the plan. Each worked concrete cases
+through it and reported the faults that they could show. The plan was then
+fixed. Each row gives the failing case, its severity, what changed, and the
+test or run that covers it. "Open" in the last column means that the covering
+test or run has not passed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - N = 8, write bank 0, four A cells and four B cells: at E5 lane 0 must
+       take the header (first row) and the B cell at offset 8 (second row)
+       over one 32-bit path. This happens whenever min(C_A, H) < N <= K,
+       which is most busy crossings.
+     - serious
+     - A header bus from admission_control reaches every lane. The lane at
+       the write bank loads the header into its pin register, and the
+       crossbar word goes to staging. The bus is counted in the track budget.
+     - Bench run over every write bank with min(C_A, H) < N <= K, frames
+       compared with the model (open).
+   * - R2
+     - The RTL subtracts the drain of the same cycle where the model uses
+       the cycle before. The occupancy is off by up to two on most cycles,
+       yet every frame and header matches while the level stays put.
+     - serious
+     - Our own trace check compares admission_control's occupancy, level,
+       admitted count and drop register with the model on every clk edge.
+       These registers keep their names through synthesis.
+     - Trace check over the sustained workload on RTL, synthesized and final
+       netlists, seen to fail once on a planted early drain (open).
+   * - R3
+     - With a toggle handshake, after a write req = ack = 1. rst_n alone
+       clears ack, the bridge takes that for an acknowledge, and on release
+       the clk side sees req against 0 and runs a write from whatever is on
+       the bus. presetn alone is the mirror case.
+     - serious
+     - Four-phase level handshake. Each reset clears its own side. The clk
+       side accepts a request only after it has seen the request low since
+       its reset, and the bridge raises the request only while the clk side
+       reports ready, ending the transfer with PSLVERR otherwise.
+     - Bench run with each reset alone mid-transfer and mid-traffic, an
+       access in the first cycle after each reset ends, and a check that no
+       register changed without an OKAY write (open).
+   * - R4
+     - WM1 = 1,000 and the occupancy goes 1,001 then 999 one cycle later. A
+       free-running level pipeline gives the A half level 1 and the B half
+       level 0, and the header reports a third sample.
+     - serious
+     - Each slot loads its offset only at the edge that starts a crossing
+       and holds it for the B half. The same level rides with the crossing
+       to its header.
+     - Bench run with the occupancy crossing a watermark at each crossing
+       phase, pass decisions and header level compared (open).
+   * - R5
+     - Hysteresis revision with WM1 = 40 and HYSTERESIS = 63. The literal
+       rule never lets the level fall on an empty FIFO, and a 13-bit
+       unsigned difference wraps to 8,169, so the level falls at once.
+     - serious (hysteresis revision)
+     - The difference is formed signed and one bit wider and taken as at
+       least 1, so the level falls once the FIFO is empty. The specification
+       states this outcome.
+     - Bench run of the hysteresis revision with HYSTERESIS at, above and
+       below the lower watermark (open; hysteresis revision not yet built).
+   * - R6
+     - N = 10 and ten channels pass in the A half. "At most N per half"
+       would store ten cells where a half may pack at most eight words.
+     - serious at N >= 9
+     - A half packs at most min(8, N) cells and a crossing stores at most
+       min(15, 2N-1).
+     - Bench run with every channel passing in one half (open).
+   * - R7
+     - At N = 6 the 46% core is about 1,070 um tall, which leaves about
+       265 um above rotated SRAMs for about 510 wires on each side.
+     - serious at N = 6
+     - The bands are derived again for the chosen N. At N = 6 the SRAMs go
+       unrotated (MX) in one row, and N = 7 is checked at trial placement
+       before it is accepted.
+     - Trial placement congestion map at the chosen N, recorded in runs/
+       (open).
+   * - R8
+     - 100 - 8 x 12.475 = 0.2 ns, so about one APB write in 62 lands near a
+       clk edge. RTL and netlist then apply a threshold one half apart, and
+       the frames differ from the model.
+     - serious
+     - Settings are written to pending copies and loaded into the active
+       copies at an apply edge: the first crossing start at least two edges
+       after fc_orbit. Writes during traffic never split a crossing.
+     - Bench run writing thresholds, offsets and watermarks during traffic,
+       compared with the model (open).
+   * - R9
+     - Light traffic of one cell a crossing: with a read latency of 3 the
+       figure counts the previous packet's words (1,000), with 4 it counts
+       idles (0).
+     - minor
+     - The specification states the read latency (5) and counts the frame
+       at t + 5 for each cycle t with at least two committed words.
+     - The workload run prints the figure (open).
+   * - R10
+     - One CRC word per one-crossing packet leaves 3 FIFO words a crossing,
+       not 4. Watermarks set from 4 would sit 25% too high.
+     - minor
+     - The specification derives the net drain, 4(m+1)/(m+2) words a
+       crossing, and sets the watermarks and the workload from it.
+     - Specification, section Read latency and throughput; the workload's
+       drain rate in runs/ (open).
+   * - R11
+     - dout1 may drive 27.6 fF. 550 um of met2 down to the south band is
+       about 75 fF, 2.8 times over, for about 28 of 32 bits.
+     - minor
+     - The read registers sit in a strip beside each SRAM's dout1 pins, left
+       open by the soft blockage.
+     - Electrical check at the first routed sign-off run (open).
+   * - R12
+     - buf_16 at ss gives 0.048 ns into about 8.5 fF, against the 0.04 ns
+       limit on all 144 SRAM address pins.
+     - minor
+     - One buffer per pin, a run-time Liberty copy without the limit for the
+       repair steps, and the pins listed as macro pins with the reason.
+     - Electrical check at the first routed sign-off run (open).
+   * - R13
+     - About 710 wires cross the cut west of the crossbar against about 600
+       allowed, once watermarks and counters sit in the west.
+     - minor
+     - Settings and counters sit beside admission_control. Usable tracks are
+       derived from the pitches (about 1,550 in 400 um) and we aim under 50%.
+     - Trial placement congestion map and global route overflow, recorded in
+       runs/ (open).
+
+Noted without a change: the power check adds the 6 mW of each SRAM to what its
+typical Liberty already charges (about 4.4 mW), so the IR drop figure is
+pessimistic by that much. The estimated drop is still well under 3%, so the
+limit stays as the requirements state it.

@@ -1,0 +1,21 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at ss 1.60 V 100 C
+with 5% derates, from placement parasitics and ideal clocks until a clock
+tree exists. Hold is at ff. Overflow is the global route's count of gcell
+edges above the adjusted capacity. Area is the movable instance area that
+the detailed placer reports.
+
+==================  ========  ============  ======  =======  =====  ========  ===  ==========  ===========================
+run                 commit    stage         WNS     TNS      hold   overflow  DRC  area (um2)  record
+==================  ========  ============  ======  =======  =====  ========  ===  ==========  ===========================
+N = 6 trial         0c6fa90   placement     +2.80   0.00     +0.05  --        --   410,105     bank_count.rst
+N = 7 trial         0c6fa90   placement     +1.79   0.00     +0.05  --        --   438,207     bank_count.rst
+N = 8 trial         0c6fa90   placement     +2.51   0.00     +0.05  --        --   448,261     bank_count.rst
+N = 10 trial        0c6fa90   placement     +2.04   0.00     +0.04  --        --   474,626     bank_count.rst
+N = 8 placement     b6d60bf   placement     +2.34   0.00     +0.06  15,817    --   447,398     trial_placement.rst
+==================  ========  ============  ======  =======  =====  ========  ===  ==========  ===========================
+
+``signoff.csv`` is written by the sign-off command's ``--record`` and holds
+the figures that its record check compares.
