@@ -37,7 +37,7 @@ link_design
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
 
 report_results > $reports/synth_results.txt
 report_cell_usage -flat > $reports/synth_cells.txt

@@ -9,5 +9,8 @@ SYNTH_RUN = gatesyn --run-record $(SYNTH_DIR)/synth.record.json $(SYNTH_SCRIPT)
 # floorplan, grid, scan and placement
 PNR_RUN = laypnr -threads $(THREADS) -no_splash -exit
 
+# equivalence with the RTL
+EQUIV_RUN = DESIGN_JSON=$(DESIGN_JSON) tools/equiv.sh
+
 # pictures
 VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
