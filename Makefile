@@ -23,8 +23,9 @@ export REPORTS := $(RUN)/reports
 SYNTH_DIR := $(RUN)
 export SYNTH_NETLIST := $(RUN)/synth.v
 export SYNTH_REPORTS := $(REPORTS)
+export SYNTH_STAGES := $(RUN)/stages
 
-.PHONY: all synth floorplan pdn scan_swap place_global scan_stitch place ci-flow check congestion image clean-run FORCE
+.PHONY: all synth floorplan pdn scan_swap place_global scan_stitch place ci-flow check equiv equiv-synth congestion image clean-run FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -97,6 +98,16 @@ ci-flow: $(RUN)/scan_stitch.odb
 	@grep -q "^ci checks passed" $(LOGS)/ci_checks.log
 	STAGE=check_floorplan STAGE_INPUT=$(RUN)/scan_stitch.odb $(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 	@grep -q "^floorplan checks passed" $(LOGS)/check_floorplan.log
+
+# equivalence with the RTL, of the synthesized netlist and of the stitched one
+# (scan_en held low, scan_out left out)
+EQUIV_DIR := $(RUN)/equiv
+
+equiv-synth: $(SYNTH_NETLIST)
+	$(EQUIV_RUN) $(EQUIV_DIR)/synth $(SYNTH_NETLIST) 2>&1 | tee $(LOGS)/equiv_synth.log
+
+equiv: $(RUN)/scan_stitch.odb
+	$(EQUIV_RUN) $(EQUIV_DIR)/scan_stitch $(RUN)/scan_stitch.v --scan 2>&1 | tee $(LOGS)/equiv.log
 
 # global-route estimate and the cut west of the crossbar
 congestion: $(RUN)/place_detail.odb

@@ -138,4 +138,5 @@ foreach chain $chains {
 global_connect
 estimate_parasitics -placement
 report_stage_timing scan_stitch
+write_verilog $::env(STAGE_OUTPUT).v
 save_stage
