@@ -25,7 +25,7 @@ export SYNTH_NETLIST := $(RUN)/synth.v
 export SYNTH_REPORTS := $(REPORTS)
 export SYNTH_STAGES := $(RUN)/stages
 
-.PHONY: all synth floorplan pdn scan_swap place_global scan_stitch place ci-flow check equiv equiv-synth congestion image clean-run FORCE
+.PHONY: all synth floorplan pdn scan_swap place_global scan_stitch place ci-flow check equiv equiv-synth congestion image readme-image clean-run FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -118,6 +118,10 @@ congestion: $(RUN)/place_detail.odb
 IMAGE_STAGE ?= place_detail
 image: $(RUN)/$(IMAGE_STAGE).odb
 	IMAGE_DEF=$(RUN)/$(IMAGE_STAGE).def IMAGE_FILE=$(RUN)/$(IMAGE_STAGE).png $(VIEW_RUN) flow/image.tcl 2>&1 | tee $(LOGS)/image.log
+
+# the README's picture, scaled from the placed layout
+readme-image: image
+	convert $(RUN)/$(IMAGE_STAGE).png -resize 1200x doc/images/placed.png
 
 clean-run:
 	rm -rf $(RUN)

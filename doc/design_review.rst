@@ -26,8 +26,8 @@ test or run has not passed yet.
      - A header bus from admission_control reaches every lane. The lane at
        the write bank loads the header into its pin register, and the
        crossbar word goes to staging. The bus is counted in the track budget.
-     - Bench run over every write bank with min(C_A, H) < N <= K, frames
-       compared with the model (open).
+     - Bench run test=lanes: every write bank with min(C_A, H) < N <= K,
+       frames compared with the model (passes).
    * - R2
      - The RTL subtracts the drain of the same cycle where the model uses
        the cycle before. The occupancy is off by up to two on most cycles,
@@ -36,8 +36,9 @@ test or run has not passed yet.
      - Our own trace check compares admission_control's occupancy, level,
        admitted count and drop register with the model on every clk edge.
        These registers keep their names through synthesis.
-     - Trace check over the sustained workload on RTL, synthesized and final
-       netlists, seen to fail once on a planted early drain (open).
+     - Trace check over the sustained workload: passes on the RTL (22,962
+       edges) and fails on the planted early drain. Synthesized and final
+       netlists not yet run (open).
    * - R3
      - With a toggle handshake, after a write req = ack = 1. rst_n alone
        clears ack, the bridge takes that for an acknowledge, and on release
@@ -48,9 +49,9 @@ test or run has not passed yet.
        side accepts a request only after it has seen the request low since
        its reset, and the bridge raises the request only while the clk side
        reports ready, ending the transfer with PSLVERR otherwise.
-     - Bench run with each reset alone mid-transfer and mid-traffic, an
-       access in the first cycle after each reset ends, and a check that no
-       register changed without an OKAY write (open).
+     - Bench runs test=reset (two seeds): each reset alone mid-transfer and
+       mid-traffic, an access in the first cycle after each reset ends, and
+       a sweep of every register against OKAY writes (passes).
    * - R4
      - WM1 = 1,000 and the occupancy goes 1,001 then 999 one cycle later. A
        free-running level pipeline gives the A half level 1 and the B half
@@ -59,8 +60,8 @@ test or run has not passed yet.
      - Each slot loads its offset only at the edge that starts a crossing
        and holds it for the B half. The same level rides with the crossing
        to its header.
-     - Bench run with the occupancy crossing a watermark at each crossing
-       phase, pass decisions and header level compared (open).
+     - Bench run test=watermark: the level moves at both crossing phases,
+       frames and header levels compared with the model (passes).
    * - R5
      - Hysteresis revision with WM1 = 40 and HYSTERESIS = 63. The literal
        rule never lets the level fall on an empty FIFO, and a 13-bit
@@ -77,7 +78,8 @@ test or run has not passed yet.
      - serious at N >= 9
      - A half packs at most min(8, N) cells and a crossing stores at most
        min(15, 2N-1).
-     - Bench run with every channel passing in one half (open).
+     - Bench run test=lanes: every channel passing in one half and in both
+       (passes at N = 8; N = 9 and 10 not run).
    * - R7
      - At N = 6 the 46% core is about 1,070 um tall, which leaves about
        265 um above rotated SRAMs for about 510 wires on each side.
@@ -85,8 +87,8 @@ test or run has not passed yet.
      - The bands are derived again for the chosen N. At N = 6 the SRAMs go
        unrotated (MX) in one row, and N = 7 is checked at trial placement
        before it is accepted.
-     - Trial placement congestion map at the chosen N, recorded in runs/
-       (open).
+     - Trial placements at N = 6, 7, 8 and 10 with their cut usage, in the
+       bank-count run record; N = 8 chosen (passes).
    * - R8
      - 100 - 8 x 12.475 = 0.2 ns, so about one APB write in 62 lands near a
        clk edge. RTL and netlist then apply a threshold one half apart, and
@@ -95,8 +97,9 @@ test or run has not passed yet.
      - Settings are written to pending copies and loaded into the active
        copies at an apply edge: the first crossing start at least two edges
        after fc_orbit. Writes during traffic never split a crossing.
-     - Bench run writing thresholds, offsets and watermarks during traffic,
-       compared with the model (open).
+     - Bench run test=settings: thresholds, offsets and watermarks written
+       during traffic and applied at fc_orbit, compared with the model
+       (passes).
    * - R9
      - Light traffic of one cell a crossing: with a read latency of 3 the
        figure counts the previous packet's words (1,000), with 4 it counts
@@ -104,15 +107,16 @@ test or run has not passed yet.
      - minor
      - The specification states the read latency (5) and counts the frame
        at t + 5 for each cycle t with at least two committed words.
-     - The workload run prints the figure (open).
+     - The workload run prints the figure: 1000. The run with an idle gap
+       inserted is not written yet (open).
    * - R10
      - One CRC word per one-crossing packet leaves 3 FIFO words a crossing,
        not 4. Watermarks set from 4 would sit 25% too high.
      - minor
      - The specification derives the net drain, 4(m+1)/(m+2) words a
        crossing, and sets the watermarks and the workload from it.
-     - Specification, section Read latency and throughput; the workload's
-       drain rate in runs/ (open).
+     - Specification, section Read latency and throughput. The workload's
+       measured drain rate is not recorded yet (open).
    * - R11
      - dout1 may drive 27.6 fF. 550 um of met2 down to the south band is
        about 75 fF, 2.8 times over, for about 28 of 32 bits.
@@ -133,8 +137,9 @@ test or run has not passed yet.
      - minor
      - Settings and counters sit beside admission_control. Usable tracks are
        derived from the pitches (about 1,550 in 400 um) and we aim under 50%.
-     - Trial placement congestion map and global route overflow, recorded in
-       runs/ (open).
+     - Trial placement: 33.6% of the tracks at the cut west of the
+       crossbar; the global route overflow inside the crossbar is recorded
+       in the trial placement run record (open until routing).
 
 Noted without a change: the power check adds the 6 mW of each SRAM to what its
 typical Liberty already charges (about 4.4 mW), so the IR drop figure is

@@ -471,8 +471,10 @@ port group          clock       delay
 ==================  ==========  ================================================
 
 The SRAM address and mask pins carry a 0.04 ns slew limit that no cell meets
-at ss. Each of these pins gets a buffer of its own, and the repair steps read a
-run-time copy of the Liberty without that limit.
+at ss. Each address pin is driven by a register of its own in the lane, the
+mask pins are tied, and the repair steps read a run-time copy of the Liberty
+without that limit. The constraints hold these pins to the design's 0.75 ns
+transition limit instead.
 
 Hysteresis revision
 -------------------
