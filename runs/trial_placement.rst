@@ -59,5 +59,18 @@ crossbar met3 is over its tracks on guides, and the global route reports
 15,817 gcell edges above the adjusted capacity, all with free raw tracks.
 This is the first thing to watch at routing.
 
+The early sign-off run on the stitched placement (``signoff run
+signoff/concentrator.toml --early build/concentrator/scan_stitch.def``, as in
+continuous integration) judged the constraints and taps::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  exceptions   3 of 3 items passed, 57 s
+    PASS  constrained  19 of 19 items passed, 58 s
+            note: timed by set_max_delay alone, with no port budget: presetn, rst_n
+    PASS  sdc          21 of 21 items passed, 60 s
+    PASS  placement    2 of 2 items passed, 249 s
+    figures: timed_endpoints=35838 exceptions=8 excepted_endpoints=5866 max_delays_ns=62.475
+    SIGNOFF PARTIAL concentrator (not signed off): 5 passed
+
 Not run: clock tree, hold repair with a real tree, global and detailed
 routing, parasitic extraction, IR drop.
