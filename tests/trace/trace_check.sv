@@ -13,7 +13,11 @@ module trace_check;
   logic [4:0]  dut_admitted_count;
   logic        dut_drop;
 
+`ifdef NETLIST_PROBES
+  `include "probes_netlist.svh"
+`else
   `include "probes_rtl.svh"
+`endif
 
   int edges_compared = 0;
   int mismatches = 0;
