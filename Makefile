@@ -25,7 +25,7 @@ export SYNTH_NETLIST := $(RUN)/synth.v
 export SYNTH_REPORTS := $(REPORTS)
 export SYNTH_STAGES := $(RUN)/stages
 
-.PHONY: all synth floorplan pdn scan_swap place_global scan_stitch place ci-flow check equiv equiv-synth congestion image readme-image clean-run FORCE
+.PHONY: all synth floorplan pdn scan_swap place_global scan_stitch place cts global_route route gds clocks ci-flow check equiv equiv-synth congestion image readme-image clean-run FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -37,6 +37,10 @@ scan_swap: $(RUN)/scan_swap.odb
 place_global: $(RUN)/place_global.odb
 scan_stitch: $(RUN)/scan_stitch.odb
 place: $(RUN)/place_detail.odb
+cts: $(RUN)/cts.odb
+global_route: $(RUN)/global_route.odb
+route: $(RUN)/route.odb
+gds: $(RUN)/final.gds
 
 # A stage is redone when the content of its inputs or settings changes. Each
 # sum file is rewritten on every call but keeps its date unless the sum moves.
@@ -69,6 +73,8 @@ $(SYNTH_NETLIST): $(SUMS)/synth.sum
 	$(SYNTH_RUN) 2>&1 | tee $(LOGS)/synth.log > /dev/null
 	@echo "synth $$(( $$(date +%s) - $$(cat $(LOGS)/synth.start) )) s" | tee -a $(LOGS)/times.txt
 
+PYTHON_EXE ?= python3
+
 # layout stages, each from the database before it
 define layout_stage
 $(SUMS)/$(1).sum: $(2) FORCE
@@ -88,6 +94,19 @@ $(eval $(call layout_stage,scan_swap,$(RUN)/pdn.odb,$(SCAN_SETTINGS)))
 $(eval $(call layout_stage,place_global,$(RUN)/scan_swap.odb,$(PLACE_SETTINGS)))
 $(eval $(call layout_stage,scan_stitch,$(RUN)/place_global.odb,$(SCAN_SETTINGS)))
 $(eval $(call layout_stage,place_detail,$(RUN)/scan_stitch.odb,$(PLACE_SETTINGS)))
+$(eval $(call layout_stage,cts,$(RUN)/place_detail.odb,$(CTS_SETTINGS)))
+$(eval $(call layout_stage,global_route,$(RUN)/cts.odb,$(ROUTE_SETTINGS)))
+$(eval $(call layout_stage,route,$(RUN)/global_route.odb,$(ROUTE_SETTINGS)))
+
+# merged GDS, streamed from the final DEF
+$(SUMS)/gds.sum: $(RUN)/route.odb FORCE
+	$(call content_sum,$(RUN)/route.def flow/gds.py $(SRAM_LEF),$(GDS_SETTINGS))
+
+$(RUN)/final.gds: $(SUMS)/gds.sum
+	@mkdir -p $(LOGS)
+	@date +%s > $(LOGS)/gds.start
+	GDS_DEF=$(RUN)/route.def GDS_FILE=$@ $(PYTHON_EXE) flow/gds.py 2>&1 | tee $(LOGS)/gds.log
+	@echo "gds $$(( $$(date +%s) - $$(cat $(LOGS)/gds.start) )) s" | tee -a $(LOGS)/times.txt
 
 # checks on the placed design
 check: $(RUN)/place_detail.odb
@@ -109,6 +128,12 @@ equiv-synth: $(SYNTH_NETLIST)
 equiv: $(RUN)/scan_stitch.odb
 	$(EQUIV_RUN) $(EQUIV_DIR)/scan_stitch $(RUN)/scan_stitch.v --scan 2>&1 | tee $(LOGS)/equiv.log
 
+# insertion delay, skew and port registers against the mean arrival
+CLOCK_STAGE ?= route
+clocks: $(RUN)/$(CLOCK_STAGE).odb
+	STAGE=$(CLOCK_STAGE) STAGE_INPUT=$< $(PNR_RUN) flow/clock_report.tcl 2>&1 | tee $(LOGS)/clocks_$(CLOCK_STAGE).log
+	@grep -q "^clocks: every port register" $(LOGS)/clocks_$(CLOCK_STAGE).log
+
 # global-route estimate and the cut west of the crossbar
 congestion: $(RUN)/place_detail.odb
 	STAGE=congestion STAGE_INPUT=$(RUN)/place_detail.odb $(PNR_RUN) flow/congestion.tcl 2>&1 | tee $(LOGS)/congestion.log > /dev/null
@@ -121,9 +146,54 @@ image: $(RUN)/$(IMAGE_STAGE).odb
 
 # the README's picture, scaled from the placed layout
 readme-image: image
+	@mkdir -p doc/images
 	convert $(RUN)/$(IMAGE_STAGE).png -resize 1200x doc/images/placed.png
 
 clean-run:
 	rm -rf $(RUN)
 
 FORCE:
+
+# Gate-level simulation checks on the netlists
+# (scan shift, reset from X and the admission trace)
+SIM_NETLIST = $(or $(NETLIST),$(RUN)/scan_stitch.v)
+SIM_OUT = $(BUILD)/sim_$(1)/$(basename $(notdir $(2)))
+
+.PHONY: scan-sim xcheck trace-synth trace-stitched trace-netlist sim-checks sim-faults
+
+scan-sim:
+	tests/scan/run.sh $(SIM_NETLIST) --out $(call SIM_OUT,scan,$(SIM_NETLIST))
+
+xcheck:
+	tests/xcheck/run.sh $(SIM_NETLIST) --out $(call SIM_OUT,xcheck,$(SIM_NETLIST))
+
+trace-synth:
+	tests/trace/run.sh --netlist $(SYNTH_NETLIST) --out $(call SIM_OUT,trace,$(SYNTH_NETLIST))
+
+trace-stitched:
+	tests/trace/run.sh --netlist $(RUN)/scan_stitch.v --out $(call SIM_OUT,trace,$(RUN)/scan_stitch.v)
+
+trace-netlist:
+	@test -n "$(NETLIST)" || { echo "TRACE FAIL: no NETLIST given"; exit 1; }
+	tests/trace/run.sh --netlist $(NETLIST) --out $(call SIM_OUT,trace,$(NETLIST))
+
+# one after another, since each simulation takes four threads
+sim-checks:
+	$(MAKE) --no-print-directory scan-sim
+	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory trace-synth
+	$(MAKE) --no-print-directory trace-stitched
+
+# Each planted fault must be caught by its own mismatch line, not by a
+# failure to run.
+define expect_caught
+	@$(1) > $(2)/caught.log 2>&1; status=$$?; tail -n 1 $(2)/caught.log; \
+	if [ $$status -ne 0 ] && grep -q "$(3)" $(2)/caught.log; then echo "caught: $(4)"; \
+	else echo "SIM FAULTS FAIL: $(4) not caught, see $(2)/caught.log"; exit 1; fi
+endef
+
+sim-faults:
+	@mkdir -p $(BUILD)/sim_faults/scan $(BUILD)/sim_faults/xcheck $(BUILD)/sim_faults/trace
+	$(call expect_caught,tests/scan/run.sh $(SIM_NETLIST) --fault --out $(BUILD)/sim_faults/scan,$(BUILD)/sim_faults/scan,^SCAN FAIL: [0-9]* of [0-9]* bits wrong,clock gate blocked in shift)
+	$(call expect_caught,tests/xcheck/run.sh $(SIM_NETLIST) --fault --out $(BUILD)/sim_faults/xcheck,$(BUILD)/sim_faults/xcheck,^XCHECK FAIL: [1-9][0-9]* unknown,buffer count without reset)
+	$(call expect_caught,tests/trace/run.sh --netlist $(SIM_NETLIST) --fault --out $(BUILD)/sim_faults/trace,$(BUILD)/sim_faults/trace,^TRACE FAIL: [1-9][0-9]* mismatching edges,occupancy bit stuck low)

@@ -70,3 +70,26 @@ PLACE_SETTINGS = PLACE_DENSITY PLACE_SEED
 # global-route estimate after placement
 export ROUTE_ADJUST = met1 0.45 met2 0.35 met3 0.1 met4 0.1
 CONGESTION_SETTINGS = ROUTE_ADJUST
+
+# clock trees and repair against them
+export CTS_TRUNK_CELL = sky130_fd_sc_hd__clkbuf_16
+export CTS_TRUNK_PITCH = 400
+export CTS_MAX_SKEW = 0.15
+export HOLD_MARGIN = 0.15
+CTS_SETTINGS = CTS_TRUNK_CELL CTS_TRUNK_PITCH CTS_MAX_SKEW HOLD_MARGIN
+
+# routing
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 15
+export DIODE_CELL = sky130_fd_sc_hd__diode_2
+export ANTENNA_ITERATIONS = 5
+export ANTENNA_MARGIN = 30
+export FILL_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+ROUTE_SETTINGS = ROUTE_ADJUST SLEW_MARGIN CAP_MARGIN HOLD_MARGIN DIODE_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN FILL_CELLS
+
+# GDS
+export SC_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+export SRAM_GDS = $(SRAM_KIT)/gds/$(SRAM_NAME).gds
+export GDS_LAYERS = $(PLATFORM_DIR)/sky130hd.lyt
+GDS_SETTINGS = TECH_LEF SC_LEF SC_GDS SRAM_GDS GDS_LAYERS

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/concentrator/synth.v"
-def = "build/concentrator/place_detail.def"
+def = "build/concentrator/route.def"
+gds = "build/concentrator/final.gds"
 
 # run-time copy with antenna gate areas on the inputs
 [[macro]]
@@ -57,3 +58,75 @@ output_ns = [0.0, 5.6]
 [[timing.macro_pin]]
 name = ["g_lane[*].u_lane.u_sram.u_macro/addr0[*]", "g_lane[*].u_lane.u_sram.u_macro/addr1[*]", "g_lane[*].u_lane.u_sram.u_macro/wmask0[*]"]
 reason = "the SRAM Liberty limits address and mask slew to 0.04 ns, below what a kit buffer gives at ss"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the chains exist only in the layout"
+
+# A chip's grid joins the block at both ends of every met5 strap, on the west
+# and east edges (x and y in um).
+[power]
+sources.VPWR = [
+    ["met5", 1.0, 52.55], ["met5", 1.0, 107.75], ["met5", 1.0, 162.95], ["met5", 1.0, 218.15],
+    ["met5", 1.0, 273.35], ["met5", 1.0, 328.55], ["met5", 1.0, 383.75], ["met5", 1.0, 438.95],
+    ["met5", 1.0, 494.15], ["met5", 1.0, 549.35], ["met5", 1.0, 604.55], ["met5", 1.0, 659.75],
+    ["met5", 1.0, 714.95], ["met5", 1.0, 770.15], ["met5", 1.0, 788.67], ["met5", 1.0, 825.35],
+    ["met5", 1.0, 880.55], ["met5", 1.0, 935.75], ["met5", 1.0, 990.95], ["met5", 1.0, 1046.15],
+    ["met5", 1.0, 1101.35], ["met5", 1.0, 1156.55],
+    ["met5", 4749.0, 52.55], ["met5", 4749.0, 107.75], ["met5", 4749.0, 162.95], ["met5", 4749.0, 218.15],
+    ["met5", 4749.0, 273.35], ["met5", 4749.0, 328.55], ["met5", 4749.0, 383.75], ["met5", 4749.0, 438.95],
+    ["met5", 4749.0, 494.15], ["met5", 4749.0, 549.35], ["met5", 4749.0, 604.55], ["met5", 4749.0, 659.75],
+    ["met5", 4749.0, 714.95], ["met5", 4749.0, 770.15], ["met5", 4749.0, 788.67], ["met5", 4749.0, 825.35],
+    ["met5", 4749.0, 880.55], ["met5", 4749.0, 935.75], ["met5", 4749.0, 990.95], ["met5", 4749.0, 1046.15],
+    ["met5", 4749.0, 1101.35], ["met5", 4749.0, 1156.55],
+]
+sources.VGND = [
+    ["met5", 1.0, 24.95], ["met5", 1.0, 80.15], ["met5", 1.0, 113.43], ["met5", 1.0, 135.35],
+    ["met5", 1.0, 190.55], ["met5", 1.0, 245.75], ["met5", 1.0, 300.95], ["met5", 1.0, 356.15],
+    ["met5", 1.0, 411.35], ["met5", 1.0, 466.55], ["met5", 1.0, 521.75], ["met5", 1.0, 576.95],
+    ["met5", 1.0, 632.15], ["met5", 1.0, 687.35], ["met5", 1.0, 742.55], ["met5", 1.0, 797.75],
+    ["met5", 1.0, 852.95], ["met5", 1.0, 908.15], ["met5", 1.0, 963.35], ["met5", 1.0, 1018.55],
+    ["met5", 1.0, 1073.75], ["met5", 1.0, 1128.95], ["met5", 1.0, 1184.15],
+    ["met5", 4749.0, 24.95], ["met5", 4749.0, 80.15], ["met5", 4749.0, 113.43], ["met5", 4749.0, 135.35],
+    ["met5", 4749.0, 190.55], ["met5", 4749.0, 245.75], ["met5", 4749.0, 300.95], ["met5", 4749.0, 356.15],
+    ["met5", 4749.0, 411.35], ["met5", 4749.0, 466.55], ["met5", 4749.0, 521.75], ["met5", 4749.0, 576.95],
+    ["met5", 4749.0, 632.15], ["met5", 4749.0, 687.35], ["met5", 4749.0, 742.55], ["met5", 4749.0, 797.75],
+    ["met5", 4749.0, 852.95], ["met5", 4749.0, 908.15], ["met5", 4749.0, 963.35], ["met5", 4749.0, 1018.55],
+    ["met5", 4749.0, 1073.75], ["met5", 4749.0, 1128.95], ["met5", 4749.0, 1184.15],
+]
+
+# APB handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.req"]
+reason = "request level from pclk into clk through u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.ack", "u_apb_bridge.ready"]
+reason = "acknowledge and clk-side ready levels from clk into pclk through u_ack_sync and u_ready_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_write", "u_apb_bridge.held_addr", "u_apb_bridge.held_wdata"]
+reason = "held by the four-phase handshake and captured in clk only while the synchronized request is high and no access runs"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.access_rdata", "u_apb_bridge.access_error"]
+reason = "captured in clk before the acknowledge rises and held until it falls; the pclk side takes them only on the synchronized acknowledge"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its own reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "scan_mode bypasses both reset synchronizers in shift, and the tester holds the resets inactive while it shifts"
