@@ -197,3 +197,28 @@ sim-faults:
 	$(call expect_caught,tests/scan/run.sh $(SIM_NETLIST) --fault --out $(BUILD)/sim_faults/scan,$(BUILD)/sim_faults/scan,^SCAN FAIL: [0-9]* of [0-9]* bits wrong,clock gate blocked in shift)
 	$(call expect_caught,tests/xcheck/run.sh $(SIM_NETLIST) --fault --out $(BUILD)/sim_faults/xcheck,$(BUILD)/sim_faults/xcheck,^XCHECK FAIL: [1-9][0-9]* unknown,buffer count without reset)
 	$(call expect_caught,tests/trace/run.sh --netlist $(SIM_NETLIST) --fault --out $(BUILD)/sim_faults/trace,$(BUILD)/sim_faults/trace,^TRACE FAIL: [1-9][0-9]* mismatching edges,occupancy bit stuck low)
+
+# Whole sign-off from the routed layout: the sign-off command, then the
+# project's own checks on the final netlist. Every step runs, and the target
+# fails if any of them failed.
+FINAL_NETLIST := $(RUN)/final.v
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN_TOP)
+
+$(FINAL_NETLIST): $(RUN)/route.odb flow/write_netlist.tcl
+	STAGE=write_netlist STAGE_INPUT=$< NETLIST_OUTPUT=$@ $(PNR_RUN) flow/write_netlist.tcl 2>&1 | tee $(LOGS)/write_netlist.log > /dev/null
+	@grep -q "^wrote $@" $(LOGS)/write_netlist.log
+
+.PHONY: signoff signoff-scripts
+signoff: $(RUN)/final.gds $(FINAL_NETLIST)
+	@status=0; \
+	signoff run signoff/$(DESIGN_TOP).toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	exit $$status
+
+signoff-scripts: $(FINAL_NETLIST)
+	@status=0; \
+	for target in "scan-sim NETLIST=$(FINAL_NETLIST)" "xcheck NETLIST=$(FINAL_NETLIST)" trace-synth \
+	              "trace-netlist NETLIST=$(FINAL_NETLIST)" "clocks CLOCK_STAGE=route" sim-faults; do \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff script failed: $$target"; status=1; }; \
+	done; \
+	exit $$status
