@@ -470,6 +470,7 @@ module concentrator_tb;
 
   int mismatches = 0;
   bit window_open = 0;
+  realtime window_opened = 0;
   bit window_values [logic [31:0]];
 
   bit measure_on = 0;
@@ -532,8 +533,9 @@ module concentrator_tb;
       end
     end
 
-    // register reads in flight
-    if (window_open) window_values[model_read_data] = 1;
+    // Reads in flight. A read may open its window at a falling edge where the
+    // model's read port still shows the previous address, so that edge is skipped.
+    if (window_open && $realtime > window_opened) window_values[model_read_data] = 1;
 
     // link occupancy for the throughput figure
     slot_index = edge_count % 8;
@@ -671,6 +673,7 @@ module concentrator_tb;
     read_addr = address;
     window_values.delete();
     window_open = 1;
+    window_opened = $realtime;
     start = $realtime;
     low_at_start = !rst_n;
     apb.transfer(0, address, 32'h0, data, error, ended, waits);
@@ -1118,17 +1121,31 @@ module concentrator_tb;
     foreach (levels_seen[l]) if (levels_seen[l] == 0) fail($sformatf("level %0d never reached", l));
   endtask
 
-  task automatic clk_reset_in_traffic(input int align);
+  task automatic clk_reset_in_traffic(input int align, input bit test_mode = 0);
     logic [11:0] address;
 
-    // assert rst_n with an orbit still on its way to the formatter
     cycles(test_pick(200, 600));
-    command(1, 0, PHASE_ANY);
-    cycles(align);
-    @(posedge clk);
-    #(test_pick(2, 10) * 1.0);
-    rst_n = 0;
-    for (int c = 0; c < CHANNELS; c++) shadow_threshold[c] = 12'hFFF;
+    scan_mode = test_mode;
+
+    // A threshold read is in flight as rst_n falls, mostly before the clk side
+    // has done it. INFO is read first so that the bridge's last answer differs
+    // from every value the threshold can show.
+    reg_check(ADDR_INFO);
+    address = 12'(4 * test_pick(0, CHANNELS - 1));
+    fork
+      reg_check(address);
+      begin
+        // assert rst_n with an orbit still on its way to the formatter
+        @(posedge apb_penable);
+        #(test_pick(0, 90) * 1.0);
+        command(1, 0, PHASE_ANY);
+        cycles(align);
+        @(posedge clk);
+        #(test_pick(2, 10) * 1.0);
+        rst_n = 0;
+        for (int c = 0; c < CHANNELS; c++) shadow_threshold[c] = 12'hFFF;
+      end
+    join
 
     // commands and transfers while the clk domain is held, early and late
     command(1, 1, PHASE_ANY);
@@ -1140,6 +1157,9 @@ module concentrator_tb;
     reg_check(address);
     cycles(test_pick(3, 20));
 
+    // leave test mode while still in reset
+    scan_mode = 0;
+
     // release, with an access in the first pclk cycle and a half at the first edge
     release_clk_reset(align);
     reg_write(address, 32'h123, 1);
@@ -1150,6 +1170,86 @@ module concentrator_tb;
     program_offsets(20, 50, 100);
     program_watermarks(150, 300, 450);
     apply_settings();
+  endtask
+
+  // In test mode a pulse of rst_n between two edges must clear the clk domain,
+  // including an orbit that the formatter has just taken. The model always
+  // releases two edges late, so the ports stay quiet around the release.
+  task automatic scan_reset_pulse();
+    int period_before;
+
+    period_before = orbit_period;
+    orbit_period = 0;
+    wait_apply();
+    traffic_on = 0;
+    while (tokens.size() != 0) @(posedge clk);
+    cycles(2);
+    scan_mode = 1;
+
+    // fc_orbit is driven after the first edge and sampled at the second
+    @(posedge clk);
+    #1;
+    command(1, 0, PHASE_ANY);
+    cycles(3);
+    #1;
+    rst_n = 0;
+    for (int c = 0; c < CHANNELS; c++) shadow_threshold[c] = 12'hFFF;
+    #(period_ns * 0.6);
+    rst_n = 1;
+
+    cycles(4);
+    scan_mode = 0;
+    cycles(20);
+    sweep_registers();
+
+    program_thresholds(100, 300);
+    program_offsets(20, 50, 100);
+    program_watermarks(150, 300, 450);
+    orbit_period = period_before;
+    traffic_on = 1;
+    apply_settings();
+  endtask
+
+  // A full crossing is counted late in a CONTROL clear transfer and must survive
+  // the clear. The acknowledge crosses a two-flop synchronizer before pready, so
+  // the clear lands at least two pclk cycles before the transfer returns, and the
+  // crossing is timed just after that.
+  task automatic clear_racing_crossing();
+    logic [31:0] unused;
+    logic error;
+    bit ended;
+    int waits;
+    realtime counted_at;
+
+    wait_quiet();
+    pattern = PATTERN_COUNTS;
+    empty_between = 0;
+    pair_a.push_back(SLOTS);
+    pair_b.push_back(SLOTS);
+
+    fork
+      apb.transfer(1, ADDR_CONTROL, 32'h1, unused, error, ended, waits);
+      begin
+        // counted seven edges after the next one, 12 to 25 ns past the bound
+        @(posedge apb_penable);
+        #225;
+        push_tokens("AB");
+        @(posedge clk);
+        counted_at = $realtime + 7 * period_ns;
+        send_to_model(ADDR_CONTROL, 32'h1);
+      end
+    join
+    apb_writes++;
+    if (!ended || error) fail($sformatf("counter clear ended %0d pslverr %0d", ended, error));
+
+    if (counted_at > apb.last_end - 2 * PCLK_NS) begin
+      wait_quiet();
+      check_counters();
+    end else begin
+      $display("note: the counter clear took %0d pclk cycles, too long to time the crossing", waits);
+      wait_quiet();
+      clear_counters();
+    end
   endtask
 
   task automatic apb_reset_in_traffic();
@@ -1212,8 +1312,12 @@ module concentrator_tb;
 
     clk_reset_in_traffic(2);
     apb_reset_in_traffic();
-    clk_reset_in_traffic(1);
+    clk_reset_in_traffic(1, 1);
     apb_reset_in_traffic();
+    scan_reset_pulse();
+    clear_racing_crossing();
+    hits(500, 200, 4095, 150);
+    traffic_on = 1;
 
     // test mode must not disturb a running domain
     cycles(50);
