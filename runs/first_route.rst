@@ -50,6 +50,10 @@ Skew grew from 0.15 ns after the tree to 0.55 ns after routing, with
 registers near the crossbar about 0.3 ns late, most likely from clock wires
 that detour around the crowded centre. We left it, since it passes.
 
+The admission loop keeps 1.75 ns of slack on the routed layout (at
+``u_admission.level[0]``, with the flow's extraction; 1.96 ns at the
+occupancy), above what the hysteresis revision is expected to take.
+
 On the routed netlist the scan shift simulation (7,652 bits through eight
 chains), the reset-from-X check and the admission trace (22,962 edges)
 pass.

@@ -17,43 +17,44 @@ The picture is the detailed placement, drawn and scaled by
 
 ## Targets and results
 
-Figures are from the build of commit 751be36 unless the row says otherwise.
-Timing is at ss 1.60 V 100 C with 5% derates and 0.35 ns setup uncertainty,
-from placement parasitics and ideal clocks: there is no clock tree or routing
-yet, so every timing figure here is a placement estimate.
+Figures are from the first whole sign-off run (`signoff run
+signoff/concentrator.toml`, recorded in `runs/first_signoff.rst`) on the
+layout built at commit 934b623 from the RTL frozen at b6d60bf, unless the row
+names another source. Timing is at ss 1.60 V 100 C with 5% derates and
+extracted parasitics, hold at ff.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk period at ss with OCV | 12.475 ns | WNS +2.34 ns, TNS 0 | placement |
-| admission loop slack at placement | at least 1.5 ns | +2.51 ns | placement |
-| hold at ff | 0 ns or more | +0.055 ns (ideal clocks) | placement |
+| clk period, setup at ss with OCV, func | 12.475 ns | slack +0.326 ns | sign-off slack |
+| setup at ss, shift (50 ns) | met | slack +1.756 ns | sign-off slack |
+| hold at ss, tt and ff, both modes | met | worst +0.128 ns (ff) | sign-off slack |
+| admission loop slack | 1.5 ns at placement, kept for the hysteresis revision | +2.51 ns at placement, +1.75 ns routed | trial placement at 751be36; first routed layout record |
+| port registers around the mean clock arrival | within 0.5 ns | 0.287 ns | sign-off clocks |
 | link throughput, `link_busy_permille` | at least 990 | 1000 | bench, test=workload |
-| admission trace against the model | every clk edge | 22,962 edges match on the RTL | trace check |
+| admission trace against the model | every clk edge | 22,962 edges match on RTL, synthesized, stitched and routed netlists | trace check |
 | input port to bank write | at most 6 cycles | 6 edges by construction (E1 to E7) | specification, not measured |
-| placed cells | about 34,000 (limit 68,000) | 42,619 (26,767 synthesized) | placement |
-| utilization at floorplan | 46% | 46.0% | floorplan check |
+| placed cells | about 34,000 (limit 68,000) | 45,407 (26,759 synthesized) | sign-off placement |
+| utilization | 46% at floorplan | 46.0% at floorplan, 50.4% routed | floorplan check, sign-off |
 | outline | 4:1, long edges north and south | 4729.7 x 1183.2 um core | floorplan check |
-| scan | eight chains, 20 MHz | 7 clk chains of 1,012 to 1,013 flops, 1 pclk chain of 53 | floorplan check |
-| cut west of the crossbar | under 50% of the tracks | 33.6% (577 of 1,719 tracks) | global route guides |
-| signal layers | met1 to met4, met5 grid only | set in the flow; not routed | -- |
-| static IR drop | 3% per rail (SRAM power an estimate) | not run | -- |
-| setup and hold with extracted parasitics, both modes | met | not run | -- |
-| equivalence, synthesized and stitched netlists | proved | both equivalent | `make equiv-synth equiv` |
+| scan | eight chains, 20 MHz | 7 clk chains of 1,012 to 1,013 flops, 1 pclk chain of 53; shift simulation passes on the routed netlist | scan check |
+| signal layers | met1 to met4, met5 grid only | met1 to met4 | sign-off routing |
+| static IR drop | 3% per rail | 2.51% (estimate: SRAM typical model plus 6 mW each) | sign-off ir |
+| DRC and antennas | none | 140 DRC markers, 2 antenna nets | sign-off drc, antenna (open) |
+| equivalence | proved | synthesized, stitched and final netlists | `make equiv-synth equiv`, sign-off equiv |
 
 ## What is closed and what is open
 
-Closed: the specification and interface documents, the review table, the
-reference model, the full RTL at N = 8, the self-checking testbench (eleven
-runs, all passing under the sign-off bench check), coverage (passes) and the
-mutant bars (pass, with five survivors still to be answered by better tests), the admission
-trace check on the RTL, constraints for both modes, and the flow through
-detailed placement on a designed floorplan, with equivalence proved on the
-synthesized and stitched netlists.
+Closed: the specification, interface and review documents, the reference
+model, the RTL at N = 8 (frozen at b6d60bf), the self-checking testbench with
+coverage (100% of lines and branches) and mutants (30 of 30, 17 of 20 in
+control), the admission trace check on RTL and every netlist, constraints for
+both modes, the flow from synthesis to a merged GDS, and the project's own
+scan shift, reset-from-X and clock checks.
 
-Open: clock tree, routing, GDS and the whole sign-off run; the trace check on
-netlists; gate-level simulation; the hysteresis revision. The design is not
-signed off. Items that the sign-off command reports as failing are listed in
-`signoff/pending` once a whole run has been made.
+Open, each with its figure in `signoff/pending`: 128 DRC markers of rule
+ct.1_b on scan flops with an asynchronous set, 12 of rule npc.2 beside
+decap fillers, and two antenna nets into SRAM data pins. The hysteresis
+revision is not built yet. The design is not signed off.
 
 ## Building and testing
 
@@ -64,17 +65,18 @@ makes.
 
 The test command is
 
-    signoff run signoff/concentrator.toml --only lock,design,bench,mutants
+    signoff run signoff/concentrator.toml --only lock,design,bench,coverage,mutants
 
-and continuous integration (`bash .ci/run`) runs it, then the admission
+and continuous integration (`bash .ci/run`) runs it, with coverage, then the admission
 trace check (`tests/trace/run.sh`), the flow through global placement and
 scan stitching with its own checks (`make ci-flow`), the equivalence checks
 (`make equiv-synth equiv`) and the early sign-off on the placed layout.
 
-`make place` builds through detailed placement into `build/`, one stage at a
-time with a saved database; a stage is redone only when the content of its
-inputs or settings changes. `make congestion` and `make image` give the cut
-report and the picture.
+`make gds` builds from synthesis through routing to a merged GDS in
+`build/`, one stage at a time with a saved database; a stage is redone only
+when the content of its inputs or settings changes. `make signoff` runs the
+sign-off command on the result and then the project's own checks on the
+final netlist (scan shift, reset from X, admission trace, clock report).
 
 ## Where things are
 
