@@ -36,9 +36,9 @@ test or run has not passed yet.
      - Our own trace check compares admission_control's occupancy, level,
        admitted count and drop register with the model on every clk edge.
        These registers keep their names through synthesis.
-     - Trace check over the sustained workload: passes on the RTL (22,962
-       edges) and fails on the planted early drain. Synthesized and final
-       netlists not yet run (open).
+     - Trace check over the sustained workload: passes on the RTL and on the
+       synthesized, stitched and routed netlists (22,962 edges each) and
+       fails on the planted early drain (passes).
    * - R3
      - With a toggle handshake, after a write req = ack = 1. rst_n alone
        clears ack, the bridge takes that for an acknowledge, and on release
@@ -123,14 +123,17 @@ test or run has not passed yet.
      - minor
      - The read registers sit in a strip beside each SRAM's dout1 pins, left
        open by the soft blockage.
-     - Electrical check at the first routed sign-off run (open).
+     - Electrical check of the first whole sign-off run: 19 of 19 items
+       pass (passes).
    * - R12
      - buf_16 at ss gives 0.048 ns into about 8.5 fF, against the 0.04 ns
        limit on all 144 SRAM address pins.
      - minor
-     - One buffer per pin, a run-time Liberty copy without the limit for the
-       repair steps, and the pins listed as macro pins with the reason.
-     - Electrical check at the first routed sign-off run (open).
+     - Each address pin is driven by a register of its own in its lane, the
+       repair steps read a run-time Liberty copy without the limit, and the
+       pins are listed as macro pins with the reason.
+     - Electrical check of the first whole sign-off run, with the 176 SRAM
+       address and mask pins held to the constraints' limit (passes).
    * - R13
      - About 710 wires cross the cut west of the crossbar against about 600
        allowed, once watermarks and counters sit in the west.
@@ -138,8 +141,9 @@ test or run has not passed yet.
      - Settings and counters sit beside admission_control. Usable tracks are
        derived from the pitches (about 1,550 in 400 um) and we aim under 50%.
      - Trial placement: 33.6% of the tracks at the cut west of the
-       crossbar; the global route overflow inside the crossbar is recorded
-       in the trial placement run record (open until routing).
+       crossbar. The first routed layout routes clean with 0 router
+       violations, though the global route still reports edges above the
+       adjusted capacity inside the crossbar (passes).
 
 Noted without a change: the power check adds the 6 mW of each SRAM to what its
 typical Liberty already charges (about 4.4 mW), so the IR drop figure is
