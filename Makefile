@@ -15,6 +15,8 @@ export N_BANKS
 include flow/settings.mk
 include tools/tools.mk
 
+PYTHON_EXE ?= python3
+
 RUN := $(BUILD)/$(DESIGN_TOP)
 SUMS := $(RUN)/sums
 LOGS := $(RUN)/logs
@@ -60,7 +62,12 @@ $(SRAM_LEF): $(SRAM_KIT_LEF)
 	@mkdir -p $(@D)
 	awk '/^ *PIN /{pin=$$2} /DIRECTION INPUT/{print; print "      ANTENNAGATEAREA 0.06 ;"; next} {print}' $< > $@
 
-KIT_COPIES := $(SRAM_LIB) $(SRAM_LEF)
+# cell LEF with the drawn mcons that it leaves out, as obstructions
+$(SC_LEF): $(SC_KIT_LEF) flow/cell_lef.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/cell_lef.py $(SC_KIT_LEF) $(SC_GDS) $@
+
+KIT_COPIES := $(SRAM_LIB) $(SRAM_LEF) $(SC_LEF)
 FLOW_COMMON := flow/common.tcl $(SDC_FILES) $(KIT_COPIES)
 
 # synthesis
@@ -72,8 +79,6 @@ $(SYNTH_NETLIST): $(SUMS)/synth.sum
 	@date +%s > $(LOGS)/synth.start
 	$(SYNTH_RUN) 2>&1 | tee $(LOGS)/synth.log > /dev/null
 	@echo "synth $$(( $$(date +%s) - $$(cat $(LOGS)/synth.start) )) s" | tee -a $(LOGS)/times.txt
-
-PYTHON_EXE ?= python3
 
 # layout stages, each from the database before it
 define layout_stage
@@ -109,8 +114,9 @@ $(RUN)/final.gds: $(SUMS)/gds.sum
 	@echo "gds $$(( $$(date +%s) - $$(cat $(LOGS)/gds.start) )) s" | tee -a $(LOGS)/times.txt
 
 # checks on the placed design
-check: $(RUN)/place_detail.odb
-	STAGE=check_floorplan STAGE_INPUT=$(RUN)/place_detail.odb $(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+CHECK_STAGE ?= place_detail
+check: $(RUN)/$(CHECK_STAGE).odb
+	STAGE=check_floorplan STAGE_INPUT=$(RUN)/$(CHECK_STAGE).odb $(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 ci-flow: $(RUN)/scan_stitch.odb
 	STAGE=ci_checks STAGE_INPUT=$(RUN)/scan_stitch.odb STAGE_LOGS=$(LOGS) $(PNR_RUN) flow/ci_checks.tcl 2>&1 | tee $(LOGS)/ci_checks.log

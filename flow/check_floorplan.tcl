@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         lappend macros $inst
         set macro_area [expr {$macro_area + $area}]
-    } elseif {![string match *tapvpwrvgnd* [$master getName]]} {
+    } elseif {![regexp {tapvpwrvgnd|__fill_|__decap_} [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
     }
 }
@@ -165,8 +165,11 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [$top getRoutingLevel]} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > [$top getRoutingLevel]} {
             incr above
         }
     }

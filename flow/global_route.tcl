@@ -10,6 +10,32 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 foreach {layer adjust} $::env(ROUTE_ADJUST) {
     set_global_routing_layer_adjustment $layer $adjust
 }
+
+# The SRAM data pins are on met4 with a small gate, so a long met4 run down
+# the channel into one breaks the side-area antenna rule, which the flow's
+# own antenna check does not count. met4 is kept nearly closed in front of
+# the data pins, so those runs go on met2 and meet met4 only at the pin.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box {}
+    foreach iterm [$inst getITerms] {
+        if {![string match din0* [[$iterm getMTerm] getName]]} continue
+        set pin [$iterm getBBox]
+        if {$box eq ""} {
+            set box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+        } else {
+            lassign $box x0 y0 x1 y1
+            set box [list [expr {min($x0, [$pin xMin])}] [expr {min($y0, [$pin yMin])}] \
+                [expr {max($x1, [$pin xMax])}] [expr {max($y1, [$pin yMax])}]]
+        }
+    }
+    lassign $box x0 y0 x1 y1
+    set strip $::env(DATA_PIN_STRIP)
+    set_global_routing_region_adjustment [list [expr {[um $x0] - $strip}] [expr {[um $y0] - $strip}] \
+        [expr {[um $x1] + $strip}] [expr {[um $y1] + $strip}]] -layer met4 -adjustment $::env(DATA_PIN_MET4_CUT)
+}
+
 global_route -congestion_report_file $::env(REPORTS)/global_route.congestion.rpt
 
 estimate_parasitics -global_routing

@@ -3,7 +3,8 @@
 # kit
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
 export TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
-export SC_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SC_KIT_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+export SC_LEF = $(BUILD)/kit/sky130_fd_sc_hd_merged.lef
 export LIB_SLOW = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 export LIB_FAST = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export SRAM_NAME = sky130_sram_2kbyte_1rw1r_32x512_8
@@ -13,8 +14,9 @@ SRAM_KIT_LIB = $(SRAM_KIT)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
 export SRAM_LEF = $(BUILD)/kit/$(SRAM_NAME).lef
 export SRAM_LIB = $(BUILD)/kit/$(SRAM_NAME)_TT_1p8V_25C.lib
 
-# Probe cells carry metal on every layer and lpflow cells belong to power domains.
-export DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+# Probe cells carry metal on every layer and lpflow cells belong to power
+# domains. and2_0 broke npc.2 beside decap fillers on the first routed layout.
+export DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0
 
 export THREADS ?= 8
 export SDC_FILE = constraints/func.sdc
@@ -84,9 +86,12 @@ export CAP_MARGIN = 15
 export DIODE_CELL = sky130_fd_sc_hd__diode_2
 export ANTENNA_ITERATIONS = 5
 export ANTENNA_MARGIN = 30
+export DATA_PIN_STRIP = 40
+export DATA_PIN_MET4_CUT = 0.9
 export FILL_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
     sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
-ROUTE_SETTINGS = ROUTE_ADJUST SLEW_MARGIN CAP_MARGIN HOLD_MARGIN DIODE_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN FILL_CELLS
+ROUTE_SETTINGS = ROUTE_ADJUST SLEW_MARGIN CAP_MARGIN HOLD_MARGIN DIODE_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN \
+    DATA_PIN_STRIP DATA_PIN_MET4_CUT FILL_CELLS
 
 # GDS
 export SC_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
