@@ -19,10 +19,10 @@ def cell_kind(cell):
     base = re.sub(r"_\d+$", "", cell[len(CELL_PREFIX):]) if cell.startswith(CELL_PREFIX) else ""
     if re.match(r"s(e)?df", base):
         return "scan_flop"
+    if re.match(r"(bufinv|inv|clkinv)", base):
+        return "inverter"
     if re.match(r"(buf|bufbuf|clkbuf|dlygate|dlymetal|clkdlybuf)", base):
         return "buffer"
-    if re.match(r"(inv|clkinv)", base):
-        return "inverter"
     if re.match(r"s?dlclkp", base):
         return "clock_gate"
     return "other"
