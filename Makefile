@@ -27,7 +27,7 @@ export SYNTH_NETLIST := $(RUN)/synth.v
 export SYNTH_REPORTS := $(REPORTS)
 export SYNTH_STAGES := $(RUN)/stages
 
-.PHONY: all synth floorplan pdn scan_swap place_global scan_stitch place cts global_route route gds clocks ci-flow check equiv equiv-synth congestion image readme-image clean-run FORCE
+.PHONY: all synth floorplan pdn scan_swap place_global scan_stitch place cts global_route route antenna_eco gds clocks ci-flow check equiv equiv-synth congestion image readme-image clean-run FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -42,6 +42,7 @@ place: $(RUN)/place_detail.odb
 cts: $(RUN)/cts.odb
 global_route: $(RUN)/global_route.odb
 route: $(RUN)/route.odb
+antenna_eco: $(RUN)/antenna_eco.odb
 gds: $(RUN)/final.gds
 
 # A stage is redone when the content of its inputs or settings changes. Each
@@ -103,14 +104,32 @@ $(eval $(call layout_stage,cts,$(RUN)/place_detail.odb,$(CTS_SETTINGS)))
 $(eval $(call layout_stage,global_route,$(RUN)/cts.odb,$(ROUTE_SETTINGS)))
 $(eval $(call layout_stage,route,$(RUN)/global_route.odb,$(ROUTE_SETTINGS)))
 
+# Diodes for antenna faults that the router's own check leaves out. The
+# side-area check runs in OpenROAD on the routed DEF, and the repair on the
+# routed database.
+$(SUMS)/antenna_eco.sum: $(RUN)/route.odb FORCE
+	$(call content_sum,$(RUN)/route.def flow/antenna_check.tcl flow/antenna_eco.tcl $(FLOW_COMMON),$(ROUTE_SETTINGS) PNR_VERSION)
+
+$(RUN)/antenna_eco.odb: $(SUMS)/antenna_eco.sum
+	@mkdir -p $(LOGS) $(REPORTS)
+	@date +%s > $(LOGS)/antenna_eco.start
+	ANTENNA_DEF=$(RUN)/route.def ANTENNA_REPORT=$(REPORTS)/antenna_eco.check.txt $(VIEW_RUN) flow/antenna_check.tcl 2>&1 | tee $(LOGS)/antenna_check.log > /dev/null
+	@grep -q "^antenna check:" $(LOGS)/antenna_check.log || { echo "the antenna check did not run, see $(LOGS)/antenna_check.log"; exit 1; }
+	STAGE=antenna_eco STAGE_INPUT=$(RUN)/route.odb STAGE_OUTPUT=$(RUN)/antenna_eco ANTENNA_REPORT=$(REPORTS)/antenna_eco.check.txt \
+	  $(PNR_RUN) flow/antenna_eco.tcl 2>&1 | tee $(LOGS)/antenna_eco.log > /dev/null
+	@grep -q "^stage antenna_eco done" $(LOGS)/antenna_eco.log || { echo "antenna_eco did not finish, see $(LOGS)/antenna_eco.log"; rm -f $@; exit 1; }
+	@echo "antenna_eco $$(( $$(date +%s) - $$(cat $(LOGS)/antenna_eco.start) )) s" | tee -a $(LOGS)/times.txt
+
 # merged GDS, streamed from the final DEF
-$(SUMS)/gds.sum: $(RUN)/route.odb FORCE
-	$(call content_sum,$(RUN)/route.def flow/gds.py $(SRAM_LEF),$(GDS_SETTINGS))
+FINAL_STAGE := antenna_eco
+
+$(SUMS)/gds.sum: $(RUN)/$(FINAL_STAGE).odb FORCE
+	$(call content_sum,$(RUN)/$(FINAL_STAGE).def flow/gds.py $(SRAM_LEF),$(GDS_SETTINGS))
 
 $(RUN)/final.gds: $(SUMS)/gds.sum
 	@mkdir -p $(LOGS)
 	@date +%s > $(LOGS)/gds.start
-	GDS_DEF=$(RUN)/route.def GDS_FILE=$@ $(PYTHON_EXE) flow/gds.py 2>&1 | tee $(LOGS)/gds.log
+	GDS_DEF=$(RUN)/$(FINAL_STAGE).def GDS_FILE=$@ $(PYTHON_EXE) flow/gds.py 2>&1 | tee $(LOGS)/gds.log
 	@echo "gds $$(( $$(date +%s) - $$(cat $(LOGS)/gds.start) )) s" | tee -a $(LOGS)/times.txt
 
 # checks on the placed design
@@ -135,7 +154,7 @@ equiv: $(RUN)/scan_stitch.odb
 	$(EQUIV_RUN) $(EQUIV_DIR)/scan_stitch $(RUN)/scan_stitch.v --scan 2>&1 | tee $(LOGS)/equiv.log
 
 # insertion delay, skew and port registers against the mean arrival
-CLOCK_STAGE ?= route
+CLOCK_STAGE ?= antenna_eco
 clocks: $(RUN)/$(CLOCK_STAGE).odb
 	STAGE=$(CLOCK_STAGE) STAGE_INPUT=$< $(PNR_RUN) flow/clock_report.tcl 2>&1 | tee $(LOGS)/clocks_$(CLOCK_STAGE).log
 	@grep -q "^clocks: every port register" $(LOGS)/clocks_$(CLOCK_STAGE).log
@@ -210,7 +229,7 @@ sim-faults:
 FINAL_NETLIST := $(RUN)/final.v
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN_TOP)
 
-$(FINAL_NETLIST): $(RUN)/route.odb flow/write_netlist.tcl
+$(FINAL_NETLIST): $(RUN)/$(FINAL_STAGE).odb flow/write_netlist.tcl
 	STAGE=write_netlist STAGE_INPUT=$< NETLIST_OUTPUT=$@ $(PNR_RUN) flow/write_netlist.tcl 2>&1 | tee $(LOGS)/write_netlist.log > /dev/null
 	@grep -q "^wrote $@" $(LOGS)/write_netlist.log
 
@@ -224,7 +243,7 @@ signoff: $(RUN)/final.gds $(FINAL_NETLIST)
 signoff-scripts: $(FINAL_NETLIST)
 	@status=0; \
 	for target in "scan-sim NETLIST=$(FINAL_NETLIST)" "xcheck NETLIST=$(FINAL_NETLIST)" trace-synth \
-	              "trace-netlist NETLIST=$(FINAL_NETLIST)" "clocks CLOCK_STAGE=route" sim-faults; do \
+	              "trace-netlist NETLIST=$(FINAL_NETLIST)" "clocks CLOCK_STAGE=$(FINAL_STAGE)" sim-faults; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff script failed: $$target"; status=1; }; \
 	done; \
 	exit $$status

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/concentrator/synth.v"
-def = "build/concentrator/route.def"
+def = "build/concentrator/antenna_eco.def"
 gds = "build/concentrator/final.gds"
 
 # run-time copy with antenna gate areas on the inputs
