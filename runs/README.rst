@@ -15,7 +15,9 @@ N = 7 trial         0c6fa90   placement     +1.79   0.00     +0.05  --        --
 N = 8 trial         0c6fa90   placement     +2.51   0.00     +0.05  --        --   448,261     bank_count.rst
 N = 10 trial        0c6fa90   placement     +2.04   0.00     +0.04  --        --   474,626     bank_count.rst
 N = 8 placement     b6d60bf   placement     +2.34   0.00     +0.06  15,817    --   447,398     trial_placement.rst
-N = 8 first route   934b623   route         +0.33   0.00     +0.13  18,038    0    492,357     first_route.rst
+N = 8 first route   934b623   signoff       +0.33   0.00     +0.13  18,038    140  492,357     first_signoff.rst
+N = 8 second route  4d5be40   route         +0.20   0.00     +0.08  --        0    --          second_route.rst
+N = 8 antenna ECO   c401115   ECO, signoff  +0.18   0.00     +0.10  --        0    493,722     second_route.rst
 ==================  ========  ============  ======  =======  =====  ========  ===  ==========  ===========================
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` and holds

@@ -58,3 +58,49 @@ The scan chain tracer stopped on a bufinv cell that repair put on a chain of
 the rebuilt layout, since it took bufinv for a plain buffer. It now counts
 bufinv as an inverter, and the shift simulation passes on the routed netlist
 (7,652 bits), as do the reset-from-X check and the admission trace.
+
+Sign-off on the second layout
+-----------------------------
+
+Two partial runs of the sign-off command judged the new layouts. The first
+(``--only structure,equiv,placement,routing,antenna,drc,slack,electrical,clocks,lvs``)
+ran on the layout before the ECO; the second (every layout and timing check,
+on a copy of the configuration that points at a second build folder of the
+same commit) ran on the layout after it.
+
+Before the ECO::
+
+    PASS  lvs          10 of 10 items passed, 1478 s
+    FAIL  drc          3 of 5 items passed, 3095 s
+            fail pending/rule/ct.1_b: nothing fails under the pending row concentrator:drc:rule/ct.1_b: remove the row
+            fail pending/rule/npc.2: nothing fails under the pending row concentrator:drc:rule/npc.2: remove the row
+    FAIL  electrical   17 of 19 items passed, 234 s
+
+After the ECO::
+
+    FAIL  antenna      1 of 2 items passed, 195 s
+            fail pending/nets: nothing fails under the pending row concentrator:antenna:nets: remove the row
+    FAIL  electrical   17 of 19 items passed, 202 s
+            fail slew/func/ss_100C_1v60: 10 pins over; worst antload52/A 1.077 ns (at most 0.75), remap36928/A 1.077 ns (at most 0.75)
+            fail slew/shift/ss_100C_1v60: 10 pins over; worst antload52/A 1.077 ns (at most 0.75), remap36928/A 1.077 ns (at most 0.75)
+    PASS  lvs          10 of 10 items passed, 1586 s
+    FAIL  drc          3 of 5 items passed, 3117 s
+            fail pending/rule/ct.1_b: nothing fails under the pending row concentrator:drc:rule/ct.1_b: remove the row
+            fail pending/rule/npc.2: nothing fails under the pending row concentrator:drc:rule/npc.2: remove the row
+    figures: ... power_mw=154.37 period_ns=12.475 setup_slack_ns=0.1823 hold_slack_ns=0.097606 ...
+    SIGNOFF FAIL concentrator (not signed off): 19 passed; failed: antenna, drc, electrical
+
+On the layout after the ECO, setup slack is +0.182 ns (func) and +0.631 ns
+(shift) at ss, hold +0.098 ns at ff, port registers within 0.430 ns of the
+mean (limit 0.5 ns), clock skew 0.826 ns, IR drop 2.50% (estimate), 44,793
+placed cells and 0 DRC markers. The function checks (bench, coverage,
+mutants) were not run again, since the RTL and the bench did not change;
+gate-level simulation of the new netlist passed (22 of 22).
+
+So both DRC rules and the antenna rule are clean, and their pending rows are
+gone. The new layout breaks the slew limit on ten pins at ss after
+extraction, which the first layout did not. The global-route stage repairs
+slew on estimated wires, before its antenna repair adds load cells
+(``antload52`` sits on the worst net). A slew repair after the antenna
+repair, on the detailed routes, is the next step; these pins stand in the
+pending list until then.
