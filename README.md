@@ -68,16 +68,17 @@ The test command is
 
     signoff run signoff/concentrator.toml --only lock,design,bench,coverage,mutants
 
-and continuous integration (`bash .ci/run`) runs it, with coverage, then the admission
+and continuous integration (`bash .ci/run`) runs it, then the admission
 trace check (`tests/trace/run.sh`), the flow through global placement and
 scan stitching with its own checks (`make ci-flow`), the equivalence checks
 (`make equiv-synth equiv`) and the early sign-off on the placed layout.
 
-`make gds` builds from synthesis through routing and the antenna ECO to a merged GDS in
-`build/`, one stage at a time with a saved database; a stage is redone only
+`make gds` builds from synthesis through routing and the antenna ECO to a
+merged GDS in `build/`, one stage at a time with a saved database; a stage is redone only
 when the content of its inputs or settings changes. `make signoff` runs the
 sign-off command on the result and then the project's own checks on the
-final netlist (scan shift, reset from X, admission trace, clock report).
+final netlist (scan shift, reset from X, admission trace, clock report,
+floorplan and scan check).
 
 ## Where things are
 
@@ -87,7 +88,7 @@ final netlist (scan shift, reset from X, admission trace, clock report).
 | `rtl/` | the RTL, one module per file |
 | `model/` | reference model |
 | `tb/` | testbench |
-| `tests/` | admission trace check and its planted fault |
+| `tests/` | admission trace, scan shift and reset-from-X checks, with their planted faults |
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | layout scripts and settings by stage |
 | `tools/` | synthesis script, tool commands and versions |
