@@ -8,6 +8,10 @@ fixed. Each row gives the failing case, its severity, what changed, and the
 test or run that covers it. "Open" in the last column means that the covering
 test or run has not passed yet.
 
+A second review of the plan against the requirements, made after the RTL
+freeze, gave R14 to R17. Each was tried on the design as it stood with the
+test named in the last column before anything was changed.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 28
@@ -144,6 +148,65 @@ test or run has not passed yet.
        crossbar. The first routed layout routes clean with 0 router
        violations, though the global route still reports edges above the
        adjusted capacity inside the crossbar (passes).
+   * - R14
+     - A threshold write is in flight and the first clk synchronizer flop has
+       caught the request when presetn falls. The master drops paddr and
+       pwdata with the bus reset, but the caught request still starts an
+       access one or two clk edges later, which samples changing or zero
+       address and data. A bench that keeps the bus steady while it pulses
+       presetn passes.
+     - serious
+     - None needed. The bridge copies address, direction and write data into
+       pclk registers without reset when it raises the request, and holds
+       them until the next request, so a cut write lands whole or not at
+       all. The specification now says so.
+     - Bench run test=races, part apb_cut: 64 writes cut by presetn while
+       the master zeroes the bus or drives another address with random data;
+       every register holds the old or the new value (passes, with no
+       change to the design).
+   * - R15
+     - A short rst_n pulse ends while the bridge still shows the clk side
+       as ready. The clk side's ready flag went low for only a few clk
+       cycles, the bridge raises a request on its stale view, the clk side
+       runs the write, and the bridge then sees the late low and answers
+       PSLVERR for a write that took effect.
+     - serious
+     - The clk side holds its ready flag low for at least 32 clk edges after
+       each reset, and then until it sees the request low, and starts no
+       access meanwhile. The bridge sees every reset before a request raised
+       in the meantime can run.
+     - Bench run test=races, part clk_cut: the review's exact case passed as
+       built, but pulses that start after the setup phase and end 48 to
+       169 ns later failed on 3 of 54 writes (PSLVERR with the value
+       written). With the fix every seed from 12 to 20 passes.
+   * - R16
+     - With 2,000 words queued, the orbit marker goes out about 500
+       crossings before the old orbit's last packets. The header had no
+       orbit identity, so a receiver that reads the marker as the orbit
+       boundary in the stream puts every queued packet in the next orbit.
+     - serious
+     - Header bit 9 carries the orbit parity, fixed at the edge that starts
+       the crossing. The specification states that the marker shows time
+       and the parity shows the data's orbit, and why one bit is enough at
+       3,564 crossings an orbit.
+     - Bench run test=races, part orbit_queue: 128 to 856 packets of the old
+       orbit follow each marker with the old parity, and every header's
+       parity is checked against the bench's own orbit count (passes).
+   * - R17
+     - fc_bcr comes with the B half of crossing K. Taking the count with the
+       A half numbers K+1 as 0, and reading the counter when the header is
+       formed numbers K as 0. Both are natural, and they differ by one on
+       every crossing of the orbit.
+     - serious
+     - None needed in the design. The specification already gave the
+       number to the crossing that starts at the edge that samples fc_bcr,
+       or else to the next one. It now also states that fast commands are
+       one clk cycle long and come with the A half, that a longer pulse is
+       several commands, and that the number travels with the crossing.
+     - Bench run test=races, part bcr_phase: fc_bcr with the A half, the B
+       half, missing, lone and repeated halves and held two cycles, each
+       number checked against a literal value (passes, with no change to
+       the design).
 
 Noted without a change: the power check adds the 6 mW of each SRAM to what its
 typical Liberty already charges (about 4.4 mW), so the IR drop figure is

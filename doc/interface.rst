@@ -45,8 +45,9 @@ edge; APB inputs and outputs take 40 ns of the 100 ns pclk cycle. ``scan_en``,
 ``scan_mode`` and the scan data are used in shift mode only and are held at 0
 in functional use.
 
-``fc_bcr`` and ``fc_orbit`` are one-cycle pulses in clk. Each sampled 1 counts
-as one command.
+``fc_bcr`` and ``fc_orbit`` are one-cycle pulses in clk, sent in the cycle of
+the A half of the crossing that they mark. Each sampled 1 counts as one
+command.
 
 Register map
 ------------
@@ -130,6 +131,13 @@ at the same edge                restarts, a marker becomes pending and an
                                 apply is armed
 ``fc_bcr`` at the edge that     that crossing is number 0
 starts a crossing
+``fc_bcr`` with a crossing's B  that crossing keeps its number and the next
+half, or between crossings      crossing to start is number 0
+``fc_orbit`` at the edge that   that crossing's header carries the new
+starts a crossing               orbit's parity
+``fc_orbit`` while the FIFO     the marker goes out at the next packet
+holds packets of the old orbit  boundary, and the queued packets follow it
+                                with the old orbit's parity
 ``fc_orbit`` while a packet     the marker waits until the packet and its CRC
 is going out                    word have been sent, and goes in the next
                                 slot; a CRC word always comes before the

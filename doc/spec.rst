@@ -57,9 +57,13 @@ that counts.
 ``presetn`` low resets only the pclk side of the APB bridge. While it is low
 ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 and no transfer is
 accepted. Settings, counters and the datapath run on untouched. A transfer
-that ``presetn`` cuts short takes full effect or none, never part. The bridge
-accepts a new transfer once the clk side has returned to idle, which takes at
-most eight pclk cycles after ``presetn`` is released.
+that ``presetn`` cuts short takes full effect or none, never part, even when
+the master drops the address and write data as it resets the bus. The bridge
+copies the address, direction and write data into registers of its own when it
+raises the request, and holds them until it raises the next one, so the clk
+side only ever sees one complete request. The bridge accepts a new transfer
+once the clk side has returned to idle, which takes at most eight pclk cycles
+after ``presetn`` is released.
 
 Function
 --------
@@ -86,14 +90,43 @@ half, otherwise the crossing's B half is empty. Every other sample is ignored:
 Crossings therefore start at most every second edge. In normal running they
 start every second edge.
 
-Crossing number
-~~~~~~~~~~~~~~~
+Fast commands, crossing number and orbit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each crossing carries a 12-bit crossing number. The first crossing after
-reset is number 0 and each later crossing takes the next number, modulo 4096.
-``fc_bcr`` (crossing-counter reset) sampled at an edge restarts the count: the
-crossing that starts at that same edge is number 0, and otherwise the next
-crossing to start is number 0.
+``fc_bcr`` (crossing-counter reset) and ``fc_orbit`` are sampled at every clk
+edge, and every edge that samples a 1 is one command. Each is sent as a pulse
+one clk cycle long, in the same cycle as the A half (``dig_half`` low) of the
+crossing that it marks, which is the first crossing of an orbit. A pulse held
+for two cycles is two commands.
+
+Each crossing carries a 12-bit crossing number. The number is fixed at the
+edge that starts the crossing and travels with it to its header, whatever
+commands follow. The first crossing after reset is number 0 and each later
+crossing takes the next number, modulo 4096. ``fc_bcr`` restarts the count:
+the crossing that starts at the edge that samples it is number 0, and when no
+crossing starts at that edge, the next crossing to start is number 0. For
+example, if crossing K starts at edge a and ``fc_bcr`` comes with its B half
+(sampled at edge a+1), K keeps its number and crossing K+1 is number 0.
+
+Each crossing also carries an orbit parity bit in its header: bit 0 of the
+number of ``fc_orbit`` samples since reset, up to and including the edge that
+starts the crossing. A crossing that starts at the edge that samples
+``fc_orbit`` is therefore the first of the new orbit. The orbit marker on the
+link (section Link formatter) shows when the orbit began, measured against
+the frames going out, and not where the orbit's data begins. The packets sent
+after a marker can have waited in the FIFO since the previous orbit: with
+2,000 words queued and a drain of about 4 words a crossing, some 500
+crossings of the old orbit follow the marker. A receiver takes a packet's
+orbit from its parity bit. After the marker with orbit count k, the packets
+with parity (k-1) mod 2 still belong to orbit k-1, and the first packet with
+parity k mod 2 opens orbit k.
+
+One bit is enough because orbits are 3,564 crossings apart and a full FIFO
+drains in at most 4,096 cycles (2,048 crossings, when every packet is a bare
+header and takes a CRC slot as well), so no packet behind a marker is older
+than the previous orbit. Orbits closer together than 2,048 crossings, which
+only a test produces, can leave packets two orbits old behind a marker, and
+their parity then matches the new orbit.
 
 Channel compare
 ~~~~~~~~~~~~~~~
@@ -140,7 +173,8 @@ bits       field
 16:13      cell count m, 0 to 15
 12:11      level of the crossing
 10         truncation flag
-9:0        zero
+9          orbit parity
+8:0        zero
 =========  =======================================
 
 Admission
@@ -333,6 +367,21 @@ the clk side accepts requests only once it has seen the request low, so a
 request left over from before the reset never runs. Until the bridge sees the
 clk side ready again a transfer may end with PSLVERR; from eight pclk cycles
 after ``rst_n`` is released every transfer ends normally.
+
+The clk side reports its reset to the bridge with a ready flag. The flag is
+low from the assertion of ``rst_n`` until 32 clk edges after the clk domain is
+released, and after that until the clk side sees the request low, and no
+access starts while it is low. The bridge sees the flag through a two-flop
+synchronizer and answers a pending request with PSLVERR once it sees the flag
+low. Because the flag stays low for more than three pclk cycles, the bridge
+sees every reset, even a pulse on ``rst_n`` shorter than a clk cycle, before
+a request that it raised in the meantime could run. So a transfer that is in
+flight when ``rst_n`` is asserted ends with PSLVERR, or normally if its
+acknowledge had already reached the bridge, and never waits for an
+acknowledge that cannot come. A write that ends with PSLVERR has no effect:
+either it never ran, or it ran before the reset, which returned the register
+to its reset value. A write that ends normally leaves the written value, or
+the reset value if the reset came after the write.
 
 The register map is in the Concentrator interface document.
 
