@@ -48,7 +48,8 @@
       "+test=halves +seed=8",
       "+test=random +seed=9",
       "+test=random +seed=10",
-      "+test=armed +seed=11"
+      "+test=armed +seed=11",
+      "+test=races +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

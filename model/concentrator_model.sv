@@ -42,6 +42,7 @@ module concentrator_model #(
   typedef struct packed {
     logic              valid;
     logic [11:0]       number;
+    logic              parity;
     logic [1:0]        level;
     logic [6:0]        count_a;
     logic [6:0]        count_b;
@@ -103,6 +104,7 @@ module concentrator_model #(
   logic        apply_armed;
   logic        marker_pending;
   logic [15:0] orbit_count;
+  logic        orbit_parity;
 
   // admission and counters
   logic [1:0]  drain_last;
@@ -152,6 +154,7 @@ module concentrator_model #(
     apply_armed <= 1'b0;
     marker_pending <= 1'b0;
     orbit_count <= '0;
+    orbit_parity <= 1'b0;
 
     occupancy <= '0;
     level <= '0;
@@ -183,6 +186,7 @@ module concentrator_model #(
   always_ff @(posedge clk or negedge rst_n) begin
     logic        start, apply, b_half, clear;
     logic [11:0] number;
+    logic        parity;
     logic [1:0]  crossing_level;
     logic [11:0] limit_threshold [CHANNELS];
     logic [11:0] limit_offset;
@@ -219,8 +223,10 @@ module concentrator_model #(
         for (int w = 1; w <= 3; w++) active_watermark[w] <= pending_watermark[w];
       end
 
-      // crossing number
+      // crossing number and orbit parity
       number = fc_bcr ? 12'd0 : next_number;
+      parity = orbit_parity ^ fc_orbit;
+      orbit_parity <= parity;
       if (start) begin
         next_number <= number + 12'd1;
         start_count <= start_count + 12'd1;
@@ -238,6 +244,7 @@ module concentrator_model #(
       if (start) begin
         fresh.valid = 1'b1;
         fresh.number = number;
+        fresh.parity = parity;
         fresh.level = crossing_level;
         count = 0;
         for (int s = 0; s < SLOTS; s++) begin
@@ -293,7 +300,7 @@ module concentrator_model #(
           admission.truncated = (cells < total);
           admission.cells = 7'(total - cells);
           memory[write_pointer % SIZE] <= {3'b001, admitted.number, 4'(cells), admitted.level,
-                                           admission.truncated, 10'b0};
+                                           admission.truncated, admitted.parity, 9'b0};
           for (int q = 1; q <= cells; q++)
             memory[(write_pointer + q) % SIZE] <= admitted.words[q-1];
         end

@@ -18,6 +18,7 @@ module admission_control
   input  logic [5:0]  half_count,
   input  logic [3:0]  half_packed,
   input  logic [11:0] crossing_number,
+  input  logic        crossing_parity,
   input  logic [1:0]  drain,
   input  logic [12:0] watermark1,
   input  logic [12:0] watermark2,
@@ -66,6 +67,7 @@ module admission_control
   logic [1:0]  held_level;
   logic [1:0]  crossing_level;
   logic [11:0] header_number;
+  logic        header_parity;
   logic [5:0]  a_count;
   logic [3:0]  a_packed;
 
@@ -79,6 +81,7 @@ module admission_control
     if (e3_start) begin
       crossing_level <= held_level;
       header_number  <= crossing_number;
+      header_parity  <= crossing_parity;
       a_count        <= half_count;
       a_packed       <= half_packed;
     end
@@ -224,7 +227,7 @@ module admission_control
   assign store_row = write_row;
   assign store_a_cells = a_packed;
   assign store_cells = cells;
-  assign header = {TYPE_HEADER, header_number, cells, crossing_level, truncated, 10'b0};
+  assign header = {TYPE_HEADER, header_number, cells, crossing_level, truncated, header_parity, 9'b0};
 
   // The counter pulses are formed from the loop registers one edge after the
   // admission edge, so that the counters rise two edges after it. A stored

@@ -50,7 +50,7 @@ module apb_bridge (
   logic                 ready;
   logic                 busy;
   logic                 ack;
-  logic [1:0]           clk_settle;
+  logic [4:0]           clk_settle;
   logic                 access_start;
   logic [READ_BITS-1:0] access_rdata;
   logic                 access_error;
@@ -131,9 +131,12 @@ module apb_bridge (
   );
 
   // clk side: handshake
-  // req_sync reads 0 for two edges after reset whatever req is, so ready
-  // waits for clk_settle before it trusts a low request. Otherwise a request
-  // left high across the reset would run.
+  // ready stays low for 32 edges after reset, and then until req_sync is
+  // seen low. The bridge samples ready two pclk cycles late, so a shorter low
+  // after a brief reset could reach it only after a request raised meanwhile
+  // had already run, and the bridge would end a write that took effect with
+  // PSLVERR. The wait also covers req_sync, which reads 0 for two edges after
+  // reset whatever req is.
   assign access_start = ready & req_sync & ~ack & ~busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -144,10 +147,12 @@ module apb_bridge (
       ack        <= 1'b0;
       cfg_access <= 1'b0;
     end else begin
-      clk_settle <= {clk_settle[0], 1'b1};
+      if (clk_settle != '1) begin
+        clk_settle <= clk_settle + 5'd1;
+      end
       cfg_access <= access_start;
 
-      if (clk_settle[1] && !req_sync) begin
+      if (clk_settle == '1 && !req_sync) begin
         ready <= 1'b1;
       end
 

@@ -66,6 +66,7 @@ module concentrator #(
   logic        e1_bvalid;
   logic        orbit_q;
   logic [11:0] crossing_number;
+  logic        crossing_parity;
 
   crossing_counter u_crossing_counter (
     .clk             (clk),
@@ -81,7 +82,8 @@ module concentrator #(
     .e1_bslot        (e1_bslot),
     .e1_bvalid       (e1_bvalid),
     .orbit_q         (orbit_q),
-    .crossing_number (crossing_number)
+    .crossing_number (crossing_number),
+    .crossing_parity (crossing_parity)
   );
 
   // APB bridge and settings
@@ -232,6 +234,7 @@ module concentrator #(
     .half_count          (half_count),
     .half_packed         (half_packed),
     .crossing_number     (crossing_number),
+    .crossing_parity     (crossing_parity),
     .drain               (drain),
     .watermark1          (watermark1),
     .watermark2          (watermark2),

@@ -13,11 +13,13 @@ module crossing_counter (
   output logic        e1_bslot,
   output logic        e1_bvalid,
   output logic        orbit_q,
-  output logic [11:0] crossing_number
+  output logic [11:0] crossing_number,
+  output logic        crossing_parity
 );
 
   logic        bcr_q;
   logic [11:0] next_number;
+  logic        orbit_parity;
 
   // crossing start
   assign start_now = dig_valid & ~dig_half & ~e1_start;
@@ -61,6 +63,22 @@ module crossing_counter (
     end else if (e1_start) begin
       crossing_number <= next_number;
       next_number     <= next_number + 12'd1;
+    end
+  end
+
+  // orbit parity
+  // orbit_parity has counted the orbits up to the edge before orbit_q's, so a
+  // crossing that starts at the edge that samples fc_orbit takes the new
+  // orbit's parity.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      orbit_parity    <= 1'b0;
+      crossing_parity <= 1'b0;
+    end else begin
+      orbit_parity <= orbit_parity ^ orbit_q;
+      if (e1_start) begin
+        crossing_parity <= orbit_parity ^ orbit_q;
+      end
     end
   end
 

@@ -16,3 +16,28 @@ the antenna and DRC misses are layout faults.
 From here on an RTL change needs a reason from a report, a review or a
 failing test, and coverage (90% of lines and branches) runs in continuous
 integration with the bench and the mutants.
+
+Changes after the freeze
+------------------------
+
+A second review of the plan gave two reasons to change the RTL.
+
+An orbit marker can leave the link long before the last packets of the old
+orbit, since those wait in the FIFO (about 500 crossings with 2,000 words
+queued), and nothing in a packet told which orbit it came from. The header
+now carries an orbit parity bit (bit 9, one of the spare bits), fixed at the
+edge that starts the crossing, as the Concentrator specification, section
+Fast commands, crossing number and orbit, states. This adds two flip-flops in
+crossing_counter and one in admission_control, and the reference model
+follows it.
+
+A short ``rst_n`` pulse could end with the APB bridge answering PSLVERR for
+a write that the clk side had run after the reset. The bench's new
+``races`` run showed it on 3 of 54 cut writes (seed 12), with the value read
+back after PSLVERR. The bridge's clk side now holds its ready flag low for at
+least 32 clk edges after every reset (a 5-bit count in place of the 2-bit
+settle register), so the bridge sees the reset before a request raised in the
+meantime can run. The run passes with the change, on seeds 12 to 20.
+
+The RTL freeze moves to the commit that lands both changes, and every layout
+since is built from it.

@@ -27,14 +27,20 @@ module apb_master (
     pwdata = '0;
   end
 
-  // The master shares presetn with the slave, so it drops the transfer and clears
+  // values put on the bus at a reset
+  logic        reset_pwrite = 0;
+  logic [11:0] reset_paddr = '0;
+  logic [31:0] reset_pwdata = '0;
+
+  // The master shares presetn with the slave, so it drops the transfer and moves
   // its outputs at once, while the slave may still be finishing the cut transfer.
+  // The address, direction and data go to zero unless a test sets other values.
   always @(negedge presetn) begin
     psel <= 0;
     penable <= 0;
-    pwrite <= 0;
-    paddr <= '0;
-    pwdata <= '0;
+    pwrite <= reset_pwrite;
+    paddr <= reset_paddr;
+    pwdata <= reset_pwdata;
   end
 
   // One transfer. ended is 0 when presetn cut it short or the slave never answered.

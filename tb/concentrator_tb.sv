@@ -229,6 +229,24 @@ module concentrator_tb;
   int started_a[$];
   int started_b[$];
 
+  // Each crossing the bench starts, with the number and orbit count that its
+  // header must carry. Serials count the crossings of the whole run.
+  typedef struct {
+    int serial;
+    int start_edge;
+    logic [11:0] number;
+    int orbit;
+  } crossing_record_t;
+
+  crossing_record_t started_crossings[$];
+  crossing_record_t headers_due[$];
+  logic [11:0] next_number = 0;
+  int orbit_edge [int];
+
+  // fast commands that ride with scripted halves (o orbit, b bcr, x both)
+  byte marks[$];
+  int empty_permille = 0;
+
   assign orbits_due = 16'(orbit_history[(edge_count + 1) % 4]);
 
   function automatic logic [21:0] slot_value(input int charge);
@@ -308,11 +326,26 @@ module concentrator_tb;
   endtask
 
   task automatic push_tokens(input string text);
-    foreach (text[i]) tokens.push_back(text[i]);
+    foreach (text[i]) begin
+      tokens.push_back(text[i]);
+      marks.push_back(".");
+    end
+  endtask
+
+  task automatic push_script(input string text, input string commands_text);
+    if (text.len() != commands_text.len()) fail($sformatf("script %s has commands %s", text, commands_text));
+    foreach (text[i]) begin
+      tokens.push_back(text[i]);
+      marks.push_back(commands_text[i]);
+    end
   endtask
 
   task automatic generate_tokens();
     int kind;
+    if (empty_permille != 0 && stimulus_pick(0, 999) < empty_permille) begin
+      push_tokens("ab");
+      return;
+    end
     if (stimulus_pick(0, 999) < gap_permille) begin
       push_tokens("-");
       return;
@@ -337,10 +370,11 @@ module concentrator_tb;
   // Tokens: A and B are valid halves, a and b are valid halves with no passing
   // channel, and - is a cycle with dig_valid low.
   always @(posedge clk) begin
-    bit accepting, start, orbit_sampled;
-    byte token;
+    bit accepting, start, orbit_sampled, bcr_sampled;
+    byte token, mark;
     bit command_due;
     command_t command;
+    crossing_record_t record;
 
     accepting = domain_sync[1];
     edge_count++;
@@ -349,15 +383,19 @@ module concentrator_tb;
     start = accepting && dig_valid && !dig_half && !previous_start;
     previous_start = start;
     orbit_sampled = accepting && fc_orbit;
+    bcr_sampled = accepting && fc_bcr;
     if (!accepting) begin
       orbit_edges.delete();
       accepted_orbits = 0;
       started_a.delete();
       started_b.delete();
+      started_crossings.delete();
+      next_number = 0;
     end
     if (orbit_sampled) begin
       orbit_edges.push_back(edge_count);
       accepted_orbits++;
+      orbit_edge[accepted_orbits] = edge_count;
     end
     if (start) begin
       while (orbit_edges.size() != 0 && orbit_edges[0] <= edge_count - 2) void'(orbit_edges.pop_front());
@@ -366,17 +404,29 @@ module concentrator_tb;
       started_a.push_back(port_count_a);
       started_b.push_back(port_count_b);
     end
+
+    // crossing number and orbit count, fixed at the start edge
+    if (start) begin
+      record.serial = crossings_sent;
+      record.start_edge = edge_count;
+      record.number = bcr_sampled ? 12'd0 : next_number;
+      record.orbit = accepted_orbits;
+      started_crossings.push_back(record);
+      next_number = record.number + 12'd1;
+    end else if (bcr_sampled) next_number = 0;
     apply_pending = (orbit_edges.size() != 0);
     orbit_history[edge_count % 4] = accepted_orbits;
 
     // next half
     if (align_edge == edge_count) begin
       tokens.delete();
+      marks.delete();
       push_tokens("AB");
       align_edge = -1;
     end
     if (tokens.size() == 0 && traffic_on) generate_tokens();
     token = (tokens.size() != 0) ? tokens.pop_front() : "-";
+    mark = (marks.size() != 0) ? marks.pop_front() : ".";
 
     case (token)
       "A", "a": begin
@@ -444,8 +494,8 @@ module concentrator_tb;
         command_due = 1;
       end
     end
-    fc_orbit <= command_due && command.orbit;
-    fc_bcr <= command_due && command.bcr;
+    fc_orbit <= (command_due && command.orbit) || mark == "o" || mark == "x";
+    fc_bcr <= (command_due && command.bcr) || mark == "b" || mark == "x";
   end
 
   // model write port
@@ -493,17 +543,42 @@ module concentrator_tb;
   logic [3:0] header_cells_seen = 0;
   int header_seen_edge = -100;
 
+  // headers by crossing serial and markers by orbit count, with their place on
+  // the link counted in words
+  longint link_words = 0;
+  int header_number [int];
+  bit header_parity [int];
+  longint header_position [int];
+  longint marker_position [int];
+  int marker_edge [int];
+
   function automatic string word_text(input logic [31:0] word);
     case (word[31:29])
       3'b000: return (word == 0) ? "idle" : $sformatf("idle?%08h", word);
-      3'b001: return $sformatf("header bx %0d m %0d level %0d trunc %0d", word[28:17], word[16:13],
-                               word[12:11], word[10]);
+      3'b001: return $sformatf("header bx %0d m %0d level %0d trunc %0d parity %0d", word[28:17],
+                               word[16:13], word[12:11], word[10], word[9]);
       3'b010: return $sformatf("cell ch %0d q %0d t %0d", word[28:22], word[21:10], word[9:0]);
       3'b011: return $sformatf("crc %04h", word[15:0]);
       3'b100: return $sformatf("orbit %0d", word[15:0]);
       default: return $sformatf("type %0d %08h", word[31:29], word);
     endcase
   endfunction
+
+  task automatic check_header(input logic [31:0] word);
+    crossing_record_t record;
+    if (headers_due.size() == 0) begin
+      fail($sformatf("%s on the link with no stored crossing due", word_text(word)));
+      return;
+    end
+    record = headers_due.pop_front();
+    header_number[record.serial] = int'(word[28:17]);
+    header_parity[record.serial] = word[9];
+    header_position[record.serial] = link_words;
+    if (word[28:17] != record.number || word[9] != record.orbit[0])
+      fail($sformatf("crossing %0d from edge %0d: %s, expected number %0d and parity %0d (orbit count %0d)",
+                     record.serial, record.start_edge, word_text(word), record.number, record.orbit % 2,
+                     record.orbit));
+  endtask
 
   function automatic string frame_text(input logic [63:0] frame);
     if ($isunknown(frame)) return $sformatf("%016h", frame);
@@ -523,13 +598,21 @@ module concentrator_tb;
       end
     end
 
-    // headers seen on the link
+    // headers and markers seen on the link
     for (int s = 0; s < 2; s++) begin
       logic [31:0] word;
       word = s ? link_frame[31:0] : link_frame[63:32];
       if (word[31:29] == 3'b001) begin
         header_cells_seen = word[16:13];
         header_seen_edge = edge_count;
+      end
+      if (compare_on && domain_sync[1]) begin
+        link_words++;
+        if (word[31:29] == 3'b001) check_header(word);
+        if (word[31:29] == 3'b100 && !marker_position.exists(int'(word[15:0]))) begin
+          marker_position[int'(word[15:0])] = link_words;
+          marker_edge[int'(word[15:0])] = edge_count;
+        end
       end
     end
 
@@ -546,11 +629,16 @@ module concentrator_tb;
     counted[slot_index] = measure_on && model_committed >= 2;
 
     // admissions, with the write position of each packet
-    if (!domain_sync[1]) write_pointer = 0;
-    else if (model_admitted != 0 || model_drop) begin
+    if (!domain_sync[1]) begin
+      write_pointer = 0;
+      headers_due.delete();
+    end else if (model_admitted != 0 || model_drop) begin
       int count_a, count_b, packed_a, cells, position;
       count_a = (started_a.size() != 0) ? started_a.pop_front() : -1;
       count_b = (started_b.size() != 0) ? started_b.pop_front() : -1;
+      if (started_crossings.size() == 0) fail("admission of a crossing that the bench never started");
+      else if (model_drop) void'(started_crossings.pop_front());
+      else headers_due.push_back(started_crossings.pop_front());
       if (model_drop) drops++;
       else begin
         admissions++;
@@ -1545,6 +1633,488 @@ module concentrator_tb;
     check_counters();
   endtask
 
+  // register races at reset
+
+  localparam int WAIT_BOUND = 8;
+  localparam int MARKER_BOUND = 12;
+
+  logic [31:0] setting_written [logic [11:0]];
+  realtime psel_rise_time = 0;
+  always @(posedge apb_psel) psel_rise_time = $realtime;
+
+  function automatic logic [31:0] setting_mask(input logic [11:0] address);
+    return (address >= ADDR_WATERMARK1 && address <= ADDR_WATERMARK3) ? 32'h1FFF : 32'hFFF;
+  endfunction
+
+  function automatic logic [31:0] setting_reset(input logic [11:0] address);
+    if (address < 12'h120) return 32'hFFF;
+    case (address)
+      ADDR_WATERMARK1: return 32'(SIZE / 2);
+      ADDR_WATERMARK2: return 32'(5 * SIZE / 8);
+      ADDR_WATERMARK3: return 32'(3 * SIZE / 4);
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] setting_now(input logic [11:0] address);
+    return setting_written.exists(address) ? setting_written[address] : setting_reset(address);
+  endfunction
+
+  task automatic forget_settings();
+    setting_written.delete();
+    for (int c = 0; c < CHANNELS; c++) shadow_threshold[c] = 12'hFFF;
+  endtask
+
+  // THRESHOLD[0] is left out, because a zeroed bus points at it
+  function automatic logic [11:0] pick_setting(input logic [11:0] other);
+    logic [11:0] address;
+    do begin
+      case (test_pick(0, 5))
+        0: address = 12'(ADDR_WATERMARK1 + 4 * test_pick(0, 2));
+        1: address = 12'(ADDR_OFFSET + 4 * test_pick(0, 3));
+        default: address = 12'(4 * test_pick(1, CHANNELS - 1));
+      endcase
+    end while (address == other);
+    return address;
+  endfunction
+
+  function automatic logic [11:0] pick_target();
+    if (test_pick(0, 2) == 0) return 12'(ADDR_WATERMARK1 + 4 * test_pick(0, 2));
+    return 12'(4 * test_pick(1, CHANNELS - 1));
+  endfunction
+
+  // Two reads that must end normally, their values checked by the caller. A write
+  // that shows in the read-back goes to the model. Verilator inlines every call of
+  // a timed task, so the reads share one call.
+  task automatic read_back(input logic [11:0] addresses [2], input logic [31:0] values [2],
+                           output logic [31:0] data [2]);
+    logic error;
+    bit ended;
+    int waits;
+    realtime start;
+    foreach (addresses[i]) begin
+      start = $realtime;
+      apb.transfer(0, addresses[i], 32'h0, data[i], error, ended, waits);
+      apb_reads++;
+      if (!ended || error) fail($sformatf("read 0x%03h ended %0d pslverr %0d", addresses[i], ended, error));
+      else check_wait(addresses[i], waits, start);
+    end
+    foreach (addresses[i])
+      if (data[i] == values[i] && data[i] != setting_now(addresses[i])) begin
+        setting_written[addresses[i]] = values[i];
+        if (addresses[i] < 12'h120) shadow_threshold[addresses[i][8:2]] = values[i][11:0];
+        send_to_model(addresses[i], values[i]);
+      end
+  endtask
+
+  int presetn_outcomes [4] = '{default: 0};
+
+  // One threshold or watermark write, with presetn falling at a point of the sweep.
+  // The master resets the bus at the same moment, to zeros or to another setting.
+  task automatic presetn_cut(input int trial, input int trials);
+    logic [11:0] target, stray;
+    logic [31:0] old_value, value, landed, stray_before, unused;
+    logic [11:0] addresses [2];
+    logic [31:0] values [2], readback [2];
+    logic error;
+    bit ended, garbage, began;
+    int waits;
+    real offset;
+    realtime origin, cut_time;
+    string where;
+
+    garbage = trial[0];
+    target = pick_target();
+    stray = garbage ? pick_setting(target) : 12'h000;
+    old_value = setting_now(target);
+    stray_before = setting_now(stray);
+    do value = test_random();
+    while ((value & setting_mask(target)) == old_value || (value & setting_mask(stray)) == stray_before);
+    landed = value & setting_mask(target);
+
+    apb.reset_paddr = stray;
+    apb.reset_pwrite = garbage ? 1'(test_random()) : 1'b0;
+    apb.reset_pwdata = garbage ? test_random() : 32'h0;
+    if (garbage && ((apb.reset_pwdata & setting_mask(stray)) == stray_before
+                    || (apb.reset_pwdata & setting_mask(target)) == old_value))
+      apb.reset_pwdata ^= 32'h5;
+
+    // from 60 ns before the setup phase to past the end of the transfer
+    offset = -60.0 + (real'(trial) + real'(test_pick(0, 999)) / 1000.0) * 760.0 / real'(trials);
+    @(posedge pclk);
+    origin = $realtime + 2 * PCLK_NS;
+    fork
+      begin
+        @(posedge pclk);
+        #1;
+        apb.transfer(1, target, value, unused, error, ended, waits);
+      end
+      begin
+        #(2 * PCLK_NS + offset);
+        presetn = 0;
+        cut_time = $realtime;
+      end
+    join
+    apb_writes++;
+    began = psel_rise_time >= origin - 1.0;
+
+    repeat (test_pick(1, 3)) @(posedge pclk);
+    #(test_pick(5, 95) * 1.0 + 0.29);
+    presetn = 1;
+    apb.reset_paddr = '0;
+    apb.reset_pwrite = 0;
+    apb.reset_pwdata = '0;
+
+    addresses = '{target, stray};
+    values = '{landed, stray_before};
+    read_back(addresses, values, readback);
+    where = $sformatf("write 0x%03h = %08h cut by presetn at %0t, %0.1f ns into the transfer, %s bus",
+                      target, value, cut_time, offset, garbage ? "garbage" : "zeroed");
+    if (ended && error) fail($sformatf("%s: ended with pslverr", where));
+    else if (ended) begin
+      presetn_outcomes[0]++;
+      if (readback[0] != landed) fail($sformatf("%s: ended OKAY, reads %0h, expected %0h", where, readback[0], landed));
+    end else if (!began) begin
+      presetn_outcomes[1]++;
+      if (readback[0] != old_value)
+        fail($sformatf("%s: never started, reads %0h, expected %0h", where, readback[0], old_value));
+    end else if (readback[0] == old_value) presetn_outcomes[2]++;
+    else if (readback[0] == landed) presetn_outcomes[3]++;
+    else fail($sformatf("%s: reads %0h, neither the old %0h nor the new %0h", where, readback[0], old_value, landed));
+    if (readback[1] != stray_before)
+      fail($sformatf("%s: 0x%03h changed from %0h to %0h", where, stray, stray_before, readback[1]));
+  endtask
+
+  int clk_cut_outcomes [5] = '{default: 0};
+  int longest_cut_wait = 0;
+
+  task automatic check_ending(input string where, input bit ended, input int waits);
+    if (!ended) fail($sformatf("%s: did not end", where));
+    else if (waits > WAIT_BOUND) fail($sformatf("%s: ended after %0d wait cycles, bound %0d", where, waits, WAIT_BOUND));
+    if (waits > longest_cut_wait) longest_cut_wait = waits;
+  endtask
+
+  // One write with an rst_n pulse at offset ns from its setup phase, then a write
+  // in the first pclk cycle after both have ended.
+  task automatic rst_cut(input real offset, input real length, input bit report);
+    logic [11:0] target, follow;
+    logic [31:0] value, follow_value, landed, follow_landed, unused;
+    logic [11:0] addresses [2];
+    logic [31:0] values [2], readback [2];
+    logic error, follow_error;
+    bit ended, follow_ended;
+    int waits, follow_waits;
+    realtime origin, fall_time, rise_time, end_time, follow_start;
+    string where;
+
+    target = pick_target();
+    follow = pick_setting(target);
+    do value = test_random(); while ((value & setting_mask(target)) == setting_reset(target));
+    do follow_value = test_random(); while ((follow_value & setting_mask(follow)) == setting_reset(follow));
+    landed = value & setting_mask(target);
+    follow_landed = follow_value & setting_mask(follow);
+
+    @(posedge pclk);
+    origin = $realtime + 2 * PCLK_NS;
+    fork
+      begin
+        @(posedge pclk);
+        #1;
+        apb.transfer(1, target, value, unused, error, ended, waits);
+        end_time = $realtime;
+      end
+      begin
+        #(2 * PCLK_NS + offset);
+        rst_n = 0;
+        fall_time = $realtime;
+        forget_settings();
+        #(length);
+        rst_n = 1;
+        rise_time = $realtime;
+      end
+    join
+    apb_writes++;
+
+    follow_start = $realtime;
+    apb.transfer(1, follow, follow_value, unused, follow_error, follow_ended, follow_waits);
+    apb_writes++;
+    while ($realtime < rise_time + 8 * PCLK_NS + 1.0) @(posedge pclk);
+
+    addresses = '{target, follow};
+    values = '{landed, follow_landed};
+    read_back(addresses, values, readback);
+
+    // the cut write
+    where = $sformatf("write 0x%03h = %08h with rst_n low at %0t for %0.1f ns, %0.1f ns into the transfer",
+                      target, value, fall_time, length, offset);
+    check_ending(where, ended, waits);
+    if (ended && error) apb_errors_seen++;
+    if (follow_ended && follow_error) apb_errors_seen++;
+    if (report)
+      $display("clk_cut: rst_n low from %0.1f to %0.1f ns after the setup phase: %s after %0d wait cycles, reads %0h",
+               offset, offset + length, error ? "pslverr" : "OKAY", waits, readback[0]);
+    if (ended && error) begin
+      clk_cut_outcomes[0]++;
+      if (readback[0] != setting_reset(target))
+        fail($sformatf("%s: pslverr, reads %0h, expected the reset value %0h", where, readback[0],
+                       setting_reset(target)));
+    end else if (ended) begin
+      if (fall_time <= origin && rise_time >= end_time) fail($sformatf("%s: ended OKAY inside the reset", where));
+      else if (rise_time < origin) begin
+        if (readback[0] != landed)
+          fail($sformatf("%s: ended OKAY after the reset, reads %0h, expected %0h", where, readback[0], landed));
+      end else if (fall_time >= end_time - PCLK_NS / 2) begin
+        if (readback[0] != setting_reset(target))
+          fail($sformatf("%s: reset after the transfer, reads %0h, expected the reset value %0h", where,
+                         readback[0], setting_reset(target)));
+      end else if (readback[0] != landed && readback[0] != setting_reset(target))
+        fail($sformatf("%s: ended OKAY, reads %0h, neither %0h nor the reset value %0h", where, readback[0], landed,
+                       setting_reset(target)));
+      clk_cut_outcomes[(readback[0] == landed) ? 2 : 1]++;
+    end
+
+    // the write right after
+    where = $sformatf("write 0x%03h = %08h from %0t, after rst_n rose at %0t", follow, follow_value, follow_start,
+                      rise_time);
+    check_ending(where, follow_ended, follow_waits);
+    if (follow_ended && follow_error) begin
+      clk_cut_outcomes[3]++;
+      if (follow_start >= rise_time + 8 * PCLK_NS) fail($sformatf("%s: pslverr", where));
+      if (readback[1] != setting_reset(follow))
+        fail($sformatf("%s: pslverr, reads %0h, expected the reset value %0h", where, readback[1],
+                       setting_reset(follow)));
+    end else if (follow_ended) begin
+      clk_cut_outcomes[4]++;
+      if (readback[1] != follow_landed)
+        fail($sformatf("%s: ended OKAY, reads %0h, expected %0h", where, readback[1], follow_landed));
+    end
+  endtask
+
+  task automatic clk_cut_trials();
+    real lengths [8] = '{3.1, 9.3, 30.7, 70.2, 95.4, 150.6, 400.3, 900.8};
+    real offsets [$], widths [$];
+
+    // rst_n low from 5 to 190 ns after the pclk edge that raises the request,
+    // which is the edge that samples the setup phase or the one after it
+    repeat (3) begin
+      offsets.push_back(105.0);
+      widths.push_back(185.0);
+      offsets.push_back(205.0);
+      widths.push_back(185.0);
+    end
+    foreach (lengths[l])
+      for (int step = 0; step < 6; step++) begin
+        offsets.push_back(-150.0 + (real'(step) + real'(test_pick(0, 999)) / 1000.0) * 800.0 / 6.0);
+        widths.push_back(lengths[l]);
+      end
+
+    foreach (offsets[i]) rst_cut(offsets[i], widths[i], i < 6);
+    $display("clk_cut: cut writes %0d pslverr, %0d OKAY at the reset value, %0d OKAY at the new value; next writes %0d pslverr, %0d OKAY; longest wait %0d pclk cycles",
+             clk_cut_outcomes[0], clk_cut_outcomes[1], clk_cut_outcomes[2], clk_cut_outcomes[3],
+             clk_cut_outcomes[4], longest_cut_wait);
+  endtask
+
+  task automatic apb_cut_trials();
+    for (int trial = 0; trial < 64; trial++) presetn_cut(trial, 64);
+    $display("apb_cut: %0d writes ended before presetn, %0d cut before the setup phase, %0d cut and kept the old value, %0d cut and took the new one",
+             presetn_outcomes[0], presetn_outcomes[1], presetn_outcomes[2], presetn_outcomes[3]);
+  endtask
+
+  // orbits over queued packets
+
+  bit hold_fill = 0;
+
+  task automatic fill_control();
+    while (hold_fill) begin
+      @(negedge clk);
+      if (model_occupancy > 2600) empty_permille = 1000;
+      else if (model_occupancy < 2100) empty_permille = 0;
+    end
+    empty_permille = 0;
+  endtask
+
+  // Steps give each scripted crossing's orbit count over the one before the script.
+  task automatic orbit_case(input string label, input string script, input string commands_text,
+                            input string steps);
+    int base, orbits_before, orbits, last_old, late, waited, first, expected;
+    longint first_position;
+
+    waited = 0;
+    while (model_occupancy < 2000 && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (model_occupancy < 2000) fail($sformatf("orbit %s: the FIFO holds only %0d words", label, model_occupancy));
+
+    do @(negedge clk); while (tokens.size() != 0);
+    base = crossings_sent;
+    orbits_before = accepted_orbits;
+    push_script(script, commands_text);
+    orbits = 0;
+    foreach (commands_text[i]) if (commands_text[i] == "o" || commands_text[i] == "x") orbits++;
+    last_old = base;
+    foreach (steps[i]) if (steps[i] == "0") last_old = base + 1 + i;
+
+    waited = 0;
+    while (!header_position.exists(base + steps.len()) && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!header_position.exists(base + steps.len())) begin
+      fail($sformatf("orbit %s: the scripted crossings never reached the link", label));
+      return;
+    end
+
+    // the first marker of the new orbits, soon after the first of them
+    first = -1;
+    for (int k = orbits_before + 1; k <= orbits_before + orbits; k++)
+      if (marker_position.exists(k) && (first < 0 || marker_position[k] < marker_position[first])) first = k;
+    if (first < 0 || !marker_position.exists(orbits_before + orbits)) begin
+      fail($sformatf("orbit %s: no marker for orbit %0d", label, orbits_before + orbits));
+      return;
+    end
+    first_position = marker_position[first];
+    if (marker_edge[first] - orbit_edge[orbits_before + 1] < 3
+        || marker_edge[first] - orbit_edge[orbits_before + 1] > MARKER_BOUND)
+      fail($sformatf("orbit %s: orbit sampled at edge %0d, marker %0d at edge %0d", label,
+                     orbit_edge[orbits_before + 1], first, marker_edge[first]));
+
+    // the old orbit's queued packets follow the marker, with the old parity
+    late = 0;
+    for (int s = last_old; header_position.exists(s) && header_position[s] > first_position; s--) begin
+      late++;
+      if (header_parity[s] != orbits_before[0])
+        fail($sformatf("orbit %s: crossing %0d of orbit %0d after the marker has parity %0d", label, s,
+                       orbits_before, header_parity[s]));
+    end
+    if (late < 100) fail($sformatf("orbit %s: only %0d queued packets followed the marker", label, late));
+
+    foreach (steps[i]) begin
+      expected = orbits_before + int'(steps[i]) - int'("0");
+      if (header_parity[base + 1 + i] != expected[0])
+        fail($sformatf("orbit %s: scripted crossing %0d has parity %0d, orbit count %0d", label, i + 1,
+                       header_parity[base + 1 + i], expected));
+    end
+    $display("orbit_queue: %s: orbit %0d at edge %0d, marker %0d at edge %0d, then %0d packets of orbit %0d",
+             label, orbits_before + 1, orbit_edge[orbits_before + 1], first, marker_edge[first], late,
+             orbits_before);
+  endtask
+
+  task automatic orbit_queue_cases();
+    string labels [5] = '{"with the A half", "with the B half", "with no crossing", "held two cycles",
+                          "at two crossing starts"};
+    string scripts [5] = '{"ABAB", "ABAB", "--AB", "ABAB", "ABAB"};
+    string orbits [5] = '{"o...", ".o..", "o...", "oo..", "o.o."};
+    string steps [5] = '{"11", "01", "1", "12", "12"};
+
+    // eight A and seven B channels pass every full half, 15 cells a crossing
+    for (int i = 0; i < 15; i++) reg_write(12'(4 * ((i < 8) ? i : SLOTS + i - 8)), 32'(test_pick(100, 2000)));
+    pattern = PATTERN_FULL;
+    apply_settings();
+    traffic_on = 1;
+    wait_apply();
+    hold_fill = 1;
+    fork
+      fill_control();
+    join_none
+
+    foreach (labels[i]) orbit_case(labels[i], scripts[i], orbits[i], steps[i]);
+    hold_fill = 0;
+  endtask
+
+  // fc_bcr phases
+
+  // Numbers give each scripted crossing's number, + for one more than the crossing before.
+  task automatic bcr_case(input string label, input string script, input string commands_text,
+                          input string numbers);
+    int base, waited, expected, previous;
+    string seen;
+
+    do @(negedge clk); while (tokens.size() != 0);
+    base = crossings_sent;
+    push_script(script, commands_text);
+    waited = 0;
+    while (!header_position.exists(base + numbers.len()) && waited < 500) begin
+      @(negedge clk);
+      waited++;
+    end
+    for (int s = base; s <= base + numbers.len(); s++)
+      if (!header_number.exists(s)) begin
+        fail($sformatf("fc_bcr %s: no header for crossing %0d", label, s));
+        return;
+      end
+
+    previous = header_number[base];
+    seen = $sformatf("%0d,", previous);
+    foreach (numbers[i]) begin
+      expected = (numbers[i] == "+") ? (previous + 1) % 4096 : int'(numbers[i]) - int'("0");
+      previous = header_number[base + 1 + i];
+      seen = {seen, $sformatf(" %0d", previous)};
+      if (previous != expected)
+        fail($sformatf("fc_bcr %s: scripted crossing %0d has number %0d, expected %0d", label, i + 1, previous,
+                       expected));
+    end
+    $display("bcr_phase: %s: %s", label, seen);
+  endtask
+
+  task automatic bcr_phase_cases();
+    string labels [10] = '{"with the A half", "with the B half", "in a B slot with no B half", "between crossings",
+                           "with a repeated A half", "with a lone B half", "held over an A and its B half",
+                           "held over a B and the next A half", "held over two idle cycles",
+                           "with fc_orbit at the A half"};
+    string scripts [10] = '{"ABABAB", "ABABAB", "ABA-AB", "AB--AB", "AAB-AB", "ABBAB", "ABABAB", "ABABAB",
+                            "AB--AB", "ABAB"};
+    string commands_text [10] = '{"..b...", "...b..", "...b..", "..b...", ".b....", "..b..", "..bb..", ".bb...",
+                                  "..bb..", "x..."};
+    string numbers [10] = '{"+01", "++0", "++0", "+0", "+0", "+0", "+00", "+01", "+0", "01"};
+
+    hits(0, 0, 0, 4095);
+    traffic_on = 1;
+    cycles(40);
+    foreach (labels[i]) bcr_case(labels[i], scripts[i], commands_text[i], numbers[i]);
+  endtask
+
+  // The four parts run alone or in turn, each from a reset of both domains.
+  task automatic test_races();
+    int first, last;
+    case (test_name)
+      "apb_cut": first = 0;
+      "clk_cut": first = 1;
+      "orbit_queue": first = 2;
+      "bcr_phase": first = 3;
+      default: first = 0;
+    endcase
+    last = (test_name == "races") ? 3 : first;
+
+    for (int part = first; part <= last; part++) begin
+      traffic_on = 0;
+      hold_fill = 0;
+      cycles(2);
+      tokens.delete();
+      marks.delete();
+      commands.delete();
+      pattern = PATTERN_HITS;
+      marker_position.delete();
+      marker_edge.delete();
+      orbit_edge.delete();
+      forget_settings();
+      start_up();
+
+      case (part)
+        0: apb_cut_trials();
+        1: clk_cut_trials();
+        2: orbit_queue_cases();
+        default: bcr_phase_cases();
+      endcase
+
+      if (part < 2) sweep_registers();
+      else begin
+        wait_quiet();
+        check_counters();
+      end
+    end
+  endtask
+
   // main
 
   int watchdog_cycles = 150000;
@@ -1573,6 +2143,7 @@ module concentrator_tb;
       "halves": test_halves();
       "armed": test_armed();
       "random": test_mixed();
+      "apb_cut", "clk_cut", "orbit_queue", "bcr_phase", "races": test_races();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

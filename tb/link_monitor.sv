@@ -66,7 +66,7 @@ module link_monitor (
 
       3'b001: begin
         if (open_packet) fail("header inside a packet", word);
-        if (word[9:0] != 0) fail("header with bits 9:0 set", word);
+        if (word[8:0] != 0) fail("header with bits 8:0 set", word);
         crc = crc_fold(16'hFFFF, word);
         packets++;
         cells_left = word[16:13];
