@@ -106,18 +106,29 @@ $(eval $(call layout_stage,route,$(RUN)/global_route.odb,$(ROUTE_SETTINGS)))
 
 # Diodes for antenna faults that the router's own check leaves out. The
 # side-area check runs in OpenROAD on the routed DEF, and the repair on the
-# routed database.
+# routed database. The reroute can leave a new branch without a diode, so the
+# check runs again on each result, for up to ANTENNA_ROUNDS repairs, and the
+# stage fails unless the last check is clean.
 $(SUMS)/antenna_eco.sum: $(RUN)/route.odb FORCE
 	$(call content_sum,$(RUN)/route.def flow/antenna_check.tcl flow/antenna_eco.tcl $(FLOW_COMMON),$(ROUTE_SETTINGS) PNR_VERSION)
 
 $(RUN)/antenna_eco.odb: $(SUMS)/antenna_eco.sum
 	@mkdir -p $(LOGS) $(REPORTS)
 	@date +%s > $(LOGS)/antenna_eco.start
-	ANTENNA_DEF=$(RUN)/route.def ANTENNA_REPORT=$(REPORTS)/antenna_eco.check.txt $(VIEW_RUN) flow/antenna_check.tcl 2>&1 | tee $(LOGS)/antenna_check.log > /dev/null
-	@grep -q "^antenna check:" $(LOGS)/antenna_check.log || { echo "the antenna check did not run, see $(LOGS)/antenna_check.log"; exit 1; }
-	STAGE=antenna_eco STAGE_INPUT=$(RUN)/route.odb STAGE_OUTPUT=$(RUN)/antenna_eco ANTENNA_REPORT=$(REPORTS)/antenna_eco.check.txt \
-	  $(PNR_RUN) flow/antenna_eco.tcl 2>&1 | tee $(LOGS)/antenna_eco.log > /dev/null
-	@grep -q "^stage antenna_eco done" $(LOGS)/antenna_eco.log || { echo "antenna_eco did not finish, see $(LOGS)/antenna_eco.log"; rm -f $@; exit 1; }
+	@input=$(RUN)/route; \
+	for round in $$(seq 1 $(ANTENNA_ROUNDS)) last; do \
+	  report=$(REPORTS)/antenna_eco.check$$round.txt; \
+	  ANTENNA_DEF=$$input.def ANTENNA_REPORT=$$report $(VIEW_RUN) flow/antenna_check.tcl 2>&1 | tee $(LOGS)/antenna_check$$round.log > /dev/null; \
+	  faults=$$(sed -n 's/^antenna check: \([0-9]*\) nets$$/\1/p' $(LOGS)/antenna_check$$round.log); \
+	  [ -n "$$faults" ] || { echo "the antenna check did not run, see $(LOGS)/antenna_check$$round.log"; rm -f $@; exit 1; }; \
+	  echo "antenna_eco: round $$round, $$faults nets in the side-area check"; \
+	  if [ $$round != 1 ] && [ $$faults = 0 ]; then break; fi; \
+	  if [ $$round = last ]; then echo "antenna_eco: $$faults nets still fail"; rm -f $@; exit 1; fi; \
+	  STAGE=antenna_eco STAGE_INPUT=$$input.odb STAGE_OUTPUT=$(RUN)/antenna_eco ANTENNA_REPORT=$$report \
+	    $(PNR_RUN) flow/antenna_eco.tcl 2>&1 | tee $(LOGS)/antenna_eco$$round.log > /dev/null; \
+	  grep -q "^stage antenna_eco done" $(LOGS)/antenna_eco$$round.log || { echo "antenna_eco did not finish, see $(LOGS)/antenna_eco$$round.log"; rm -f $@; exit 1; }; \
+	  input=$(RUN)/antenna_eco; \
+	done
 	@echo "antenna_eco $$(( $$(date +%s) - $$(cat $(LOGS)/antenna_eco.start) )) s" | tee -a $(LOGS)/times.txt
 
 # merged GDS, streamed from the final DEF

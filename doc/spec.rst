@@ -473,7 +473,9 @@ The core is a 4:1 rectangle with its long edges north and south, started at
 slot 0 at the west end, with ``dig_valid`` and ``dig_half`` at the centre, so
 that the digitizer's wires stay straight. The link pins sit at the centre of
 the south edge. Clocks, resets, fast commands, APB and scan pins are on the
-west edge. Pins are on met2 or met3.
+west edge, beside the north band, so that the channel between the west edge
+and the first SRAM stays free for that SRAM's write wires. Pins are on met2
+or met3.
 
 ==============  ===========================================================
 band            contents
@@ -487,9 +489,10 @@ south           read registers beside each ``dout1``, read buses,
 ==============  ===========================================================
 
 Each channel between two SRAMs carries one SRAM's read wires on its west side
-and the next SRAM's write wires on its east side. Soft blockages keep filler
-logic out of the channels below the lane registers, except for the read
-register strips. Spare cells for a later functional change sit beside
+and the next SRAM's write wires on its east side, and the channel west of the
+first SRAM carries only its write wires. Soft blockages keep filler logic out
+of these channels below the lane registers, except for the read register
+strips. Spare cells for a later functional change sit beside
 admission_control. Signals use met1 to met4. met5 carries the power grid only.
 
 Power grid. met1 rails, met4 straps north to south and met5 straps east to

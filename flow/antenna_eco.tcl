@@ -77,7 +77,14 @@ if {$diode_area eq ""} {
 }
 
 puts "antenna_eco: [llength $faults] faults in the side-area check"
-remove_fillers
+# Decaps go too, not only the fill cells that remove_fillers takes, so that
+# the slew repair below has room for its buffers.
+set fill_masters $::env(FILL_CELLS)
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_masters} {
+        odb::dbInst_destroy $inst
+    }
+}
 global_route -start_incremental
 
 # Each fault gets as many diodes beside its gate pin as the table needs, with
@@ -99,8 +106,12 @@ foreach fault $faults {
         error "antenna_eco: no net $net_name or pin $pin_name"
     }
     set box [$iterm getBBox]
+    set index 0
     for {set i 0} {$i < $count} {incr i} {
-        set inst [odb::dbInst_create $block $diode "antenna_eco_${net_name}_$i"]
+        while {[$block findInst "antenna_eco_${net_name}_$index"] ne "NULL"} {
+            incr index
+        }
+        set inst [odb::dbInst_create $block $diode "antenna_eco_${net_name}_$index"]
         $inst setLocation [$box xMin] [$box yMin]
         $inst setPlacementStatus PLACED
         [$inst findITerm DIODE] connect $net
@@ -134,6 +145,12 @@ global_route -end_incremental
 
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $::env(REPORTS)/antenna_eco.drc.rpt -verbose 1
+
+# The diodes and the new routes load the nets again, so slew is repaired on
+# the result. A buffer that this adds can bring a new antenna fault, which the
+# next round's check finds.
+repair_routed_slew antenna_eco
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
@@ -155,3 +172,18 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(STAGE_OUTPUT).spef
 read_spef $::env(STAGE_OUTPUT).spef
 report_stage_timing antenna_eco
+
+# slew and load at max RC, as sign-off extracts them
+extract_parasitics -ext_model_file $::env(MAX_RC_RULES)
+write_spef $::env(STAGE_OUTPUT).max.spef
+read_spef $::env(STAGE_OUTPUT).max.spef
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set counts {}
+foreach check {max_slew max_capacitance} {
+    set report $::env(REPORTS)/antenna_eco.$check.txt
+    report_check_types -$check -violators > $report
+    set file [open $report]
+    lappend counts [regexp -all -line {VIOLATED} [read $file]]
+    close $file
+}
+puts [format "antenna_eco: %d slew and %d capacitance violations at max RC" {*}$counts]

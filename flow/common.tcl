@@ -64,3 +64,77 @@ proc report_stage_timing {name} {
     puts [format "%s: wns %.3f ns, tns %.2f ns, hold wns %.3f ns" $name \
         [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 }
+
+# Slew repair on the routed wires. The global-route estimate reads long
+# detoured wires at about half the slew that extraction at max RC finds, and
+# the router detours the wires of new buffers too. Slew is therefore repaired
+# on the extracted layout, and again after each route, until repair changes
+# nothing or SLEW_ROUNDS is reached. Only new and resized cells move, and only
+# their nets are routed again.
+proc repair_routed_slew {stage} {
+    set block [ord::get_db_block]
+    foreach {layer ohms} $::env(VIA_RESISTANCE) {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    foreach {layer adjust} $::env(ROUTE_ADJUST) {
+        set_global_routing_layer_adjustment $layer $adjust
+    }
+    for {set round 1} {$round <= $::env(SLEW_ROUNDS)} {incr round} {
+        extract_parasitics -ext_model_file $::env(MAX_RC_RULES)
+        write_spef $::env(STAGE_OUTPUT).repair.spef
+        read_spef $::env(STAGE_OUTPUT).repair.spef
+
+        set before {}
+        foreach inst [$block getInsts] {
+            dict set before [$inst getName] [[$inst getMaster] getName]
+        }
+        global_route -start_incremental
+        unset_case_analysis [get_ports {scan_en scan_mode}]
+        repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+        read_sdc $::env(SDC_FILE)
+
+        set changed {}
+        set locked {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+                lappend changed $inst
+            } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        puts "$stage: round $round, [llength $changed] cells added or resized by the slew repair"
+        if {[llength $changed]} {
+            detailed_placement
+        }
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        if {![llength $changed]} {
+            global_route -end_incremental
+            break
+        }
+        global_connect
+
+        set touched {}
+        foreach inst $changed {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set touched [$net getName] $net
+                }
+            }
+        }
+        foreach net [dict values $touched] {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -end_incremental
+        detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+            -output_drc $::env(REPORTS)/$stage.drc.rpt -verbose 1
+    }
+}

@@ -166,6 +166,18 @@ for {set k 0} {$k < $bank_count} {incr k} {
     $blockage setSoft
 }
 
+# The channel between the core's west edge and the first SRAM carries only
+# that SRAM's write wires, so it is kept clear in the same way.
+set first [lindex $placed 0]
+set box [$first getBBox]
+set east [expr {[um [$box xMin]] - $halo}]
+set write_low [lindex [pin_span $first din0*] 1]
+set bottom [expr {[um [$box yMin]] - $halo}]
+if {$write_low > $bottom && $east - $core_x0 >= 2 * $site_width} {
+    set blockage [odb::dbBlockage_create $block [dbu $core_x0] [dbu $bottom] [dbu $east] [dbu $write_low]]
+    $blockage setSoft
+}
+
 # pins
 proc on_track {value offset pitch} {
     expr {$offset + round(($value - $offset) / $pitch) * $pitch}
@@ -207,7 +219,9 @@ for {set bit 0} {$bit < 64} {incr bit} {
     pin_at "link_frame\[$bit\]" $north_layer $x 0
 }
 
-# Everything else on the west edge, north to south
+# Everything else on the west edge, north to south, beside the north band.
+# The channel west of the first SRAM carries that SRAM's write wires, and
+# the APB logic that follows its pins would crowd them onto met4 there.
 set west_pins {fc_bcr fc_orbit clk rst_n pclk presetn apb_psel apb_penable apb_pwrite}
 for {set bit 0} {$bit < 12} {incr bit} { lappend west_pins "apb_paddr\[$bit\]" }
 for {set bit 0} {$bit < 32} {incr bit} { lappend west_pins "apb_pwdata\[$bit\]" }
@@ -215,7 +229,8 @@ for {set bit 0} {$bit < 32} {incr bit} { lappend west_pins "apb_prdata\[$bit\]" 
 lappend west_pins apb_pready apb_pslverr scan_en scan_mode
 for {set bit 0} {$bit < 8} {incr bit} { lappend west_pins "scan_in\[$bit\]" "scan_out\[$bit\]" }
 set west_layer $::env(PIN_LAYER_WEST)
-set west_pitch [expr {$core_height / [llength $west_pins]}]
+set west_low [expr {$macro_top + $halo}]
+set west_pitch [expr {($core_y1 - $west_low) / [llength $west_pins]}]
 set index 0
 foreach name $west_pins {
     set y [on_track [expr {$core_y1 - ($index + 0.5) * $west_pitch}] 0.34 0.68]

@@ -58,6 +58,20 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS)/global_rou
 
 # antennas
 repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+
+# slew after timing and antenna repair
+# Setup repair resizes thousands of cells after the slew repair above, and
+# antenna repair adds repeaters and load gates, so slew is repaired once more.
+# Antennas are repaired again for the buffers that this adds.
+estimate_parasitics -global_routing
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+read_sdc $::env(SDC_FILE)
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/global_route.congestion.rpt
+repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS)/global_route.antenna.txt
 

@@ -29,6 +29,25 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+
+# Unbuffering can take a port's own buffer away again (rst_n lost it, since
+# only its synchronizer and one gate sit behind it), so every read input that
+# no longer drives a lone buffer gets one back, which later repair must keep.
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || $port in {clk pclk}} continue
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {![llength $loads]} continue
+    if {[llength $loads] == 1} {
+        set master [[[lindex $loads 0] getInst] getMaster]
+        if {[regexp {__(clk)?buf_[0-9]+$} [$master getName]]} continue
+    }
+    set name port_[regsub -all {[^A-Za-z0-9_]} $port _]
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name $name -net_name $name]
+    set_dont_touch $buffer
+    puts "place_detail: buffer added on $port"
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

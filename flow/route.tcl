@@ -1,4 +1,4 @@
-# Detailed route, fill and the checks on the routed wires
+# Detailed route, slew repair on the routed wires, fill and the checks
 set ::clock_tree_built 1
 source flow/common.tcl
 load_stage
@@ -6,6 +6,10 @@ load_stage
 # met5 carries the grid alone
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $::env(REPORTS)/route.drc.rpt -verbose 1
+
+# slew on the routed wires, before fill and before the antenna check that
+# the ECO reads
+repair_routed_slew route
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -24,8 +28,6 @@ if {$markers || $antennas} {
     error "route: the layout is not clean"
 }
 
-# Extraction drops the router's patches, so it runs after the save.
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(STAGE_OUTPUT).spef
 read_spef $::env(STAGE_OUTPUT).spef

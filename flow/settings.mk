@@ -67,7 +67,8 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export PLACE_DENSITY = 0.55
 export PLACE_SEED = 1
-PLACE_SETTINGS = PLACE_DENSITY PLACE_SEED
+export PORT_BUFFER = sky130_fd_sc_hd__buf_2
+PLACE_SETTINGS = PLACE_DENSITY PLACE_SEED PORT_BUFFER
 
 # global-route estimate after placement
 export ROUTE_ADJUST = met1 0.45 met2 0.35 met3 0.1 met4 0.1
@@ -83,14 +84,20 @@ CTS_SETTINGS = CTS_TRUNK_CELL CTS_TRUNK_PITCH CTS_MAX_SKEW HOLD_MARGIN
 # routing
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 15
+export SLEW_ROUNDS = 3
+export MAX_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+# ohms a cut, as the PDK documents them; the technology LEF leaves them out,
+# and extraction would take every via as a short
+export VIA_RESISTANCE = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 export DIODE_CELL = sky130_fd_sc_hd__diode_2
 export ANTENNA_ITERATIONS = 5
 export ANTENNA_MARGIN = 30
+export ANTENNA_ROUNDS = 3
 export DATA_PIN_STRIP = 40
 export DATA_PIN_MET4_CUT = 0.9
 export FILL_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
     sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
-ROUTE_SETTINGS = ROUTE_ADJUST SLEW_MARGIN CAP_MARGIN HOLD_MARGIN DIODE_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN \
+ROUTE_SETTINGS = ROUTE_ADJUST SLEW_MARGIN CAP_MARGIN SLEW_ROUNDS MAX_RC_RULES VIA_RESISTANCE HOLD_MARGIN DIODE_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN ANTENNA_ROUNDS \
     DATA_PIN_STRIP DATA_PIN_MET4_CUT FILL_CELLS
 
 # GDS
