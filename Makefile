@@ -259,3 +259,26 @@ signoff-scripts: $(FINAL_NETLIST)
 	  $(MAKE) --no-print-directory $$target || { echo "signoff script failed: $$target"; status=1; }; \
 	done; \
 	exit $$status
+
+# Hand-off views of the routed layout: GDS, LEF abstract, netlist and
+# constraints, with Liberty and SPEF at the slow and the fast corner. Each
+# corner's view is written in a session of its own.
+HANDOFF_DIR := $(BUILD)/handoff/$(DESIGN_TOP)
+HANDOFF_CORNERS := ss_100C_1v60 ff_n40C_1v95
+HANDOFF_LIB_ss_100C_1v60 := $(LIB_SLOW)
+HANDOFF_LIB_ff_n40C_1v95 := $(LIB_FAST)
+HANDOFF_RC_ss_100C_1v60 := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+HANDOFF_RC_ff_n40C_1v95 := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+.PHONY: handoff
+handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib) $(RUN)/final.gds $(FINAL_NETLIST)
+	cp $(RUN)/final.gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds
+	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/$(DESIGN_TOP).v
+	@ls $(HANDOFF_DIR)
+
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(RUN)/$(FINAL_STAGE).odb flow/handoff.tcl constraints/view.sdc constraints/concentrator.sdc
+	@mkdir -p $(@D) $(LOGS)
+	STAGE_INPUT=$< HANDOFF_CORNER=$* HANDOFF_LIB=$(HANDOFF_LIB_$*) HANDOFF_RC_RULES=$(HANDOFF_RC_$*) \
+	  HANDOFF_SDC=constraints/view.sdc HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_OUTPUT=$(HANDOFF_DIR)/$(DESIGN_TOP)_$* \
+	  $(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff_$*.log > /dev/null
+	@grep -q "^wrote $@" $(LOGS)/handoff_$*.log || { echo "no $* view, see $(LOGS)/handoff_$*.log"; rm -f $@; exit 1; }

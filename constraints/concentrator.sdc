@@ -1,4 +1,5 @@
-# Constraints shared by the modes; the mode file sets clk_period, pclk_period and scan_level
+# Constraints shared by the modes; the mode file sets clk_period, pclk_period,
+# scan_level and port_environment
 
 # core clock
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -26,8 +27,12 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1r
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
 # port environment
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
-set_load 0.01 [all_outputs]
+# The block's timing views leave it out, because the chip brings its own
+# drivers and loads, and a driving cell here would be counted into every arc.
+if {$port_environment} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+    set_load 0.01 [all_outputs]
+}
 
 # Port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl

@@ -2,5 +2,6 @@
 set clk_period 12.475
 set pclk_period 100.0
 set scan_level 0
+set port_environment 1
 
 source constraints/concentrator.sdc

@@ -2,5 +2,6 @@
 set clk_period 50.0
 set pclk_period 50.0
 set scan_level 1
+set port_environment 1
 
 source constraints/concentrator.sdc

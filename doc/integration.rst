@@ -1,0 +1,111 @@
+Concentrator integration notes
+==============================
+
+The concentrator is delivered as a hard block for the front-end chip, placed
+between the digitizer block to the north and the serializer to the south. It
+is one flat level in sky130hd with eight SRAM macros inside. Its ports,
+register map and the outcome of every race at the ports are in the
+Concentrator interface document, and its behaviour in the Concentrator
+specification. These notes cover what the chip needs to place, power, clock
+and time the block.
+
+Views
+-----
+
+``make handoff`` writes the views of the routed layout to
+``build/handoff/concentrator/``:
+
+============================================  ===================================
+file                                          contents
+============================================  ===================================
+``concentrator.gds``                          merged layout, SRAMs and cells
+                                              included
+``concentrator.lef``                          abstract: outline, pins, and every
+                                              used layer blocked over the die
+``concentrator_ss_100C_1v60.lib``             timing view at ss, 1.60 V, 100 C,
+                                              with max-RC parasitics
+``concentrator_ff_n40C_1v95.lib``             timing view at ff, 1.95 V, -40 C,
+                                              with min-RC parasitics
+``concentrator_ss_100C_1v60.spef``,           parasitics of the block at each
+``concentrator_ff_n40C_1v95.spef``            view's corner
+``concentrator.v``                            routed netlist
+``concentrator.sdc``                          the block's functional
+                                              constraints as timed
+============================================  ===================================
+
+Each timing view is written in a session with that corner alone, so the fast
+view carries fast clock-to-output figures. The views are written without the
+port drivers and loads that the block was laid out against (a buf_4 on every
+input, 10 fF on every output), because the chip brings its own. The SRAMs have
+only a typical Liberty model, which stands in at both corners with twice the
+derate of the cells, so any figure that passes through an SRAM is an
+estimate. The views model paths inside one clock. The bounds on the APB
+crossing (one clk period between pclk and clk registers) are set inside the
+block and are not in the views.
+
+Placement and pins
+------------------
+
+The outline is 4,749.96 x 1,204.96 um, long edges north and south. The
+digitizer pins run along the north edge in slot order, slot 0 at the west
+end, on met2, so that the digitizer's wires come straight down. The link
+pins sit at the centre of the south edge on met2. Clocks, resets, fast
+commands, APB and scan pins are on the west edge on met3, within its top
+400 um (beside the north band). Signals inside the
+block use met1 to met4, and met5 carries only the power grid. The abstract
+blocks every one of these layers over the whole die, so the chip's wires go
+around the block.
+
+Power
+-----
+
+The block has one supply pair, ``VPWR`` and ``VGND``, which also feeds the
+SRAMs (their ``vccd1`` and ``vssd1``). The grid is met1 rails, met4 straps
+north to south and met5 straps east to west at a 55.2 um pitch. Every met5
+strap ends in a pin on the west and east edges, and the chip's grid joins
+the block there. The block's own static drop is 2.50% of the supply on that
+feed (an estimate, from the SRAM's typical model plus 6 mW for each SRAM).
+The specification allows 3% per rail in all, so the chip's grid up to these
+pins has about 0.5% left.
+
+Clocks and resets
+-----------------
+
+``clk`` (80.16 MHz) and ``pclk`` (10 MHz) are asynchronous to each other.
+Each enters on the west edge and has its own tree inside the block, so the
+chip delivers them as plain clock inputs. The port budgets of the interface
+document count from the mean arrival of the clock at the block's port
+registers, and the timing views give the insertion delay of each tree. The
+clk tree runs the length of the block, so its insertion delay is long. The
+views of the layout that commit 5f70674's RTL builds with the flow of this
+revision give (ns, from the clock pin with a sharp edge):
+
+=====  ================  ================
+clock  ss, 1.60 V, 100 C  ff, 1.95 V, -40 C
+=====  ================  ================
+clk    6.41 to 7.33      2.35 to 2.69
+pclk   1.75 to 1.98      0.63 to 0.74
+=====  ================  ================
+
+The chip's clock tree balances its other clk sinks against these figures.
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through a
+two-stage synchronizer in their own domain. Either can be asserted at any
+time and in any order. After ``rst_n`` is released, APB transfers may end with
+PSLVERR for up to eight pclk cycles. The chip holds ``scan_mode`` and
+``scan_en`` low in functional use.
+
+Fast commands
+-------------
+
+``fc_bcr`` and ``fc_orbit`` are one-cycle pulses in clk, sent in the cycle of
+the A half (``dig_half`` low) of the first crossing of an orbit, and arrive
+at most 6.2 ns after the clk edge. A longer pulse counts as several commands.
+
+Test
+----
+
+Eight scan chains shift at 20 MHz with ``scan_en`` and ``scan_mode`` high.
+Chains 0 to 6 hold the clk flip-flops (1,013 to 1,014 each) and shift on
+``clk``. Chain 7 holds the pclk flip-flops (53) and shifts on ``pclk``. Each
+chain runs from ``scan_in[i]`` to ``scan_out[i]``.
