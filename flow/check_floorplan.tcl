@@ -211,10 +211,11 @@ proc next_flop {net {inverted 0}} {
             if {[[$other getMTerm] getSigType] ni {POWER GROUND}} { incr signals }
         }
         if {$signals != 2} continue
-        if {[$inst findITerm X] ne "NULL"} {
-            lappend stages [[$inst findITerm X] getNet] $inverted
-        } elseif {[$inst findITerm Y] ne "NULL"} {
-            lappend stages [[$inst findITerm Y] getNet] [expr {!$inverted}]
+        # Antenna repair hangs load buffers with an open output on some nets.
+        foreach {output flip} {X 0 Y 1} {
+            set out [$inst findITerm $output]
+            if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+            lappend stages [$out getNet] [expr {$inverted ^ $flip}]
         }
     }
     set port {none {}}
