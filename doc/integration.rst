@@ -77,8 +77,8 @@ chip delivers them as plain clock inputs. The port budgets of the interface
 document count from the mean arrival of the clock at the block's port
 registers, and the timing views give the insertion delay of each tree. The
 clk tree runs the length of the block, so its insertion delay is long. The
-views of the layout that commit 5f70674's RTL builds with the flow of this
-revision give (ns, from the clock pin with a sharp edge):
+views of the layout that commit f5a8c3d builds give (ns, from the clock pin
+with a sharp edge):
 
 =====  ================  ================
 clock  ss, 1.60 V, 100 C  ff, 1.95 V, -40 C

@@ -1,10 +1,15 @@
 name,figure,value
-concentrator,cell_area_um2,493722
+concentrator,bench_link_busy_permille,1000
+concentrator,cell_area_um2,511290
 concentrator,core_area_um2,5.5962e+06
 concentrator,die_area_um2,5.72351e+06
-concentrator,hold_slack_ns,0.097606
+concentrator,excepted_endpoints,5880
+concentrator,exceptions,8
+concentrator,hold_slack_ns,0.120979
+concentrator,max_delays_ns,62.475
 concentrator,period_ns,12.475
-concentrator,power_mw,154.368
-concentrator,setup_slack_ns,0.182302
-concentrator,synth_cells,26754
-concentrator,wire_length_um,5.59351e+06
+concentrator,power_mw,156.815
+concentrator,setup_slack_ns,0.267358
+concentrator,synth_cells,26757
+concentrator,timed_endpoints,35878
+concentrator,wire_length_um,5.76829e+06

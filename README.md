@@ -14,48 +14,50 @@ and counters are reached over APB. The design is one flat level,
 
 The picture shows the cells of the final routed layout (wires and the grid
 left out), drawn and scaled by `make readme-image IMAGE_STAGE=antenna_eco`
-from the layout that commit c401115 builds.
+from the layout that commit f5a8c3d builds.
 
 ## Targets and results
 
-Figures are from the sign-off run on the layout that commit c401115 builds
-(`runs/second_route.rst`), from the RTL frozen at b6d60bf, unless the row
-names another source. Timing is at ss 1.60 V 100 C with 5% derates and
-extracted parasitics, hold at ff.
+Figures are from the whole sign-off run on the layout that commit f5a8c3d
+builds (`runs/third_route.rst`), from the RTL frozen at 5f70674, unless the
+row names another source. That run ended in SIGNOFF PASS. Timing is at ss
+1.60 V 100 C with 5% derates and extracted parasitics, hold at ff.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk period, setup at ss with OCV, func | 12.475 ns | slack +0.182 ns | sign-off slack |
-| setup at ss, shift (50 ns) | met | slack +0.631 ns | sign-off slack |
-| hold at ss, tt and ff, both modes | met | worst +0.098 ns (ff) | sign-off slack |
-| admission loop slack | 1.5 ns at placement, kept for the hysteresis revision | +2.51 ns at placement (751be36), +1.75 ns on the first routed layout | trial placement and first route records |
-| port registers around the mean clock arrival | within 0.5 ns | 0.430 ns | sign-off clocks |
-| slew, capacitance, fanout | within limits | 10 pins over the 0.75 ns slew limit, worst 1.077 ns | sign-off electrical (open) |
+| clk period, setup at ss with OCV, func | 12.475 ns | slack +0.267 ns | sign-off slack |
+| setup at ss, shift (50 ns) | met | slack +0.281 ns | sign-off slack |
+| hold at ss, tt and ff, both modes | met | worst +0.121 ns (ff) | sign-off slack |
+| admission loop slack | 1.5 ns at placement, kept for the hysteresis revision | +2.09 ns to `occupancy`, +2.57 ns to `level` on this layout (own timing on sign-off's ss parasitics) | `runs/third_route.rst` |
+| port registers around the mean clock arrival | within 0.5 ns | 0.349 ns | sign-off clocks |
+| slew, capacitance, fanout | within limits | met | sign-off electrical |
 | link throughput, `link_busy_permille` | at least 990 | 1000 | bench, test=workload |
-| admission trace against the model | every clk edge | 22,962 edges match on RTL, synthesized, stitched and routed netlists | trace check |
+| admission trace against the model | every clk edge | 22,962 edges match on RTL, synthesized and final netlists | trace check |
 | input port to bank write | at most 6 cycles | 6 edges by construction (E1 to E7) | specification, not measured |
-| placed cells | about 34,000 (limit 68,000) | 44,793 (26,762 synthesized) | sign-off placement |
-| utilization | 46% at floorplan | 46.0% at floorplan, 50.4% routed | floorplan check, sign-off |
+| placed cells | about 34,000 (limit 68,000) | 46,815 (26,757 synthesized) | sign-off placement |
+| utilization | 46% at floorplan | 46.0% at floorplan, 50.8% routed | floorplan check, sign-off |
 | outline | 4:1, long edges north and south | 4729.7 x 1183.2 um core | floorplan check |
-| scan | eight chains, 20 MHz | 7 clk chains of 1,012 to 1,013 flops, 1 pclk chain of 53; shift simulation passes on the routed netlist | scan check |
+| scan | eight chains, 20 MHz | 7 clk chains of 1,013 to 1,014 flops, 1 pclk chain of 53; shift simulation passes on the final netlist | scan check |
 | signal layers | met1 to met4, met5 grid only | met1 to met4 | sign-off routing |
-| static IR drop | 3% per rail | 2.50% (estimate: SRAM typical model plus 6 mW each) | sign-off ir |
+| static IR drop | 3% per rail | 2.53% (estimate: SRAM typical model plus 6 mW each) | sign-off ir |
 | DRC, LVS and antennas | clean | 0 DRC markers, LVS clean, no antenna fault | sign-off drc, lvs, antenna |
 | equivalence | proved | synthesized, stitched and final netlists | `make equiv-synth equiv`, sign-off equiv |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review documents, the reference
-model, the RTL at N = 8 (frozen at b6d60bf), the self-checking testbench with
-coverage (100% of lines and branches) and mutants (30 of 30, 17 of 20 in
-control), the admission trace check on RTL and every netlist, constraints for
-both modes, the flow from synthesis through routing and an antenna ECO to a
-merged GDS, and the project's own scan shift, reset-from-X, clock and
-floorplan checks.
+Closed: the specification, interface, review and integration documents, the
+reference model, the RTL at N = 8 (frozen at 5f70674), the self-checking
+testbench with coverage (100% of lines and branches) and mutants (30 of 30,
+18 of 20 in control), the admission trace check on RTL and every netlist,
+constraints for both modes, the flow from synthesis through routing and an
+antenna ECO to a merged GDS, the hand-off views (`make handoff`), and the
+project's own scan shift, reset-from-X and floorplan checks. The whole
+sign-off run on the base revision's layout gives SIGNOFF PASS.
 
-Open, with its figure in `signoff/pending`: ten pins over the slew limit at
-ss after extraction. The hysteresis revision is not built yet. The design is
-not signed off.
+Open, with its figure in `signoff/pending`: the project's clock report holds
+SRAM clock pins to 0.5 ns of the mean register arrival, and lane 7's read
+clock is 0.552 ns early at ss. Until that script passes too, the base
+revision is not signed off. The hysteresis revision is not built yet.
 
 ## Building and testing
 
@@ -78,13 +80,15 @@ merged GDS in `build/`, one stage at a time with a saved database; a stage is re
 when the content of its inputs or settings changes. `make signoff` runs the
 sign-off command on the result and then the project's own checks on the
 final netlist (scan shift, reset from X, admission trace, clock report,
-floorplan and scan check).
+floorplan and scan check). `make handoff` writes the views for chip
+integration (GDS, LEF abstract, netlist, constraints, and Liberty and SPEF at
+ss and ff) to `build/handoff/`; `doc/integration.rst` describes them.
 
 ## Where things are
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | the RTL, one module per file |
 | `model/` | reference model |
 | `tb/` | testbench |
