@@ -85,6 +85,8 @@ CTS_SETTINGS = CTS_TRUNK_CELL CTS_TRUNK_PITCH CTS_MAX_SKEW HOLD_MARGIN
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 15
 export SLEW_ROUNDS = 3
+export SRAM_CLOCK_AHEAD = 0.3
+export SRAM_CLOCK_CELL = sky130_fd_sc_hd__clkbuf_2
 export MAX_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 # ohms a cut, as the PDK documents them; the technology LEF leaves them out,
 # and extraction would take every via as a short
@@ -97,7 +99,7 @@ export DATA_PIN_STRIP = 40
 export DATA_PIN_MET4_CUT = 0.9
 export FILL_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
     sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
-ROUTE_SETTINGS = ROUTE_ADJUST SLEW_MARGIN CAP_MARGIN SLEW_ROUNDS MAX_RC_RULES VIA_RESISTANCE HOLD_MARGIN DIODE_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN ANTENNA_ROUNDS \
+ROUTE_SETTINGS = ROUTE_ADJUST SLEW_MARGIN CAP_MARGIN SLEW_ROUNDS SRAM_CLOCK_AHEAD SRAM_CLOCK_CELL MAX_RC_RULES VIA_RESISTANCE HOLD_MARGIN DIODE_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN ANTENNA_ROUNDS \
     DATA_PIN_STRIP DATA_PIN_MET4_CUT FILL_CELLS
 
 # GDS
