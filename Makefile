@@ -164,11 +164,11 @@ equiv-synth: $(SYNTH_NETLIST)
 equiv: $(RUN)/scan_stitch.odb
 	$(EQUIV_RUN) $(EQUIV_DIR)/scan_stitch $(RUN)/scan_stitch.v --scan 2>&1 | tee $(LOGS)/equiv.log
 
-# insertion delay, skew and port registers against the mean arrival
+# insertion delay, skew, port registers and SRAM clock pins against the mean arrival
 CLOCK_STAGE ?= antenna_eco
 clocks: $(RUN)/$(CLOCK_STAGE).odb
 	STAGE=$(CLOCK_STAGE) STAGE_INPUT=$< $(PNR_RUN) flow/clock_report.tcl 2>&1 | tee $(LOGS)/clocks_$(CLOCK_STAGE).log
-	@grep -q "^clocks: every port register" $(LOGS)/clocks_$(CLOCK_STAGE).log
+	@grep -q "^clocks: every SRAM clock pin within its limit" $(LOGS)/clocks_$(CLOCK_STAGE).log
 
 # global-route estimate and the cut west of the crossbar
 congestion: $(RUN)/place_detail.odb

@@ -1,4 +1,4 @@
-# Insertion delay, skew and port registers around the mean clock arrival
+# Insertion delay, skew, port registers and SRAM clock pins around the mean clock arrival
 set ::clock_tree_built 1
 source flow/common.tcl
 load_stage
@@ -22,9 +22,10 @@ if {[file exists $spef]} {
 }
 set corners [lmap scene [sta::scenes] { $scene name }]
 
-# Registers on port paths and SRAM clock pins must arrive within a share of
-# the period or a time of the mean, whichever is larger. A block with macros
-# gets the wider pair.
+# SRAM clock pins must arrive within a share of the period or a time of the
+# mean register arrival, whichever is larger; a block with macros gets the
+# wider pair. Registers on port paths are sign-off's clocks check, so their
+# spread is printed here and not judged.
 set macro_masters {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -145,11 +146,8 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
         puts $report [format "%-5s %-5s %6d %7.3f %7.3f %7.3f %6.3f %5d %7.3f %5d %7.3f %7.3f  %s" \
             $clock $corner [dict size $flops] $low $mean $high [expr {$high - $low}] \
             [dict size $ports] $port_offset [dict size $macros] $macro_offset $bound $port_name]
-        puts [format "clocks: %s at %s, insertion %.3f to %.3f ns (mean %.3f), skew %.3f ns, port registers within %.3f ns (limit %.3f), SRAMs within %.3f ns" \
-            $clock $corner $low $high $mean [expr {$high - $low}] $port_offset $bound $macro_offset]
-        if {$port_offset > $bound} {
-            lappend failed "$port_name at $corner"
-        }
+        puts [format "clocks: %s at %s, insertion %.3f to %.3f ns (mean %.3f), skew %.3f ns, port registers within %.3f ns, SRAMs within %.3f ns (limit %.3f)" \
+            $clock $corner $low $high $mean [expr {$high - $low}] $port_offset $macro_offset $bound]
         if {$macro_offset > $bound} {
             lappend failed "$macro_name at $corner"
         }
@@ -160,4 +158,4 @@ close $report
 if {[llength $failed]} {
     error "clocks: beyond the limit from the mean arrival: [join $failed {, }]"
 }
-puts "clocks: every port register and SRAM within its limit"
+puts "clocks: every SRAM clock pin within its limit"
