@@ -77,15 +77,15 @@ chip delivers them as plain clock inputs. The port budgets of the interface
 document count from the mean arrival of the clock at the block's port
 registers, and the timing views give the insertion delay of each tree. The
 clk tree runs the length of the block, so its insertion delay is long. The
-views of the layout that commit f5a8c3d builds give (ns, from the clock pin
+views of the layout that commit 9278726 builds give (ns, from the clock pin
 with a sharp edge):
 
-=====  ================  ================
-clock  ss, 1.60 V, 100 C  ff, 1.95 V, -40 C
-=====  ================  ================
-clk    6.41 to 7.33      2.35 to 2.69
-pclk   1.75 to 1.98      0.63 to 0.74
-=====  ================  ================
+=====  ==================  ==================
+clock  ss, 1.60 V, 100 C   ff, 1.95 V, -40 C
+=====  ==================  ==================
+clk    6.60 to 7.33        2.43 to 2.69
+pclk   1.75 to 1.98        0.63 to 0.74
+=====  ==================  ==================
 
 The chip's clock tree balances its other clk sinks against these figures.
 

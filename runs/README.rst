@@ -19,6 +19,7 @@ N = 8 first route   934b623   signoff       +0.33   0.00     +0.13  18,038    14
 N = 8 second route  4d5be40   route         +0.20   0.00     +0.08  --        0    --          second_route.rst
 N = 8 antenna ECO   c401115   ECO, signoff  +0.18   0.00     +0.10  --        0    493,722     second_route.rst
 N = 8 third route   f5a8c3d   signoff       +0.27   0.00     +0.12  --        0    511,290     third_route.rst
+N = 8 SRAM clocks   9278726   signoff       +0.27   0.00     +0.10  --        0    511,352     third_route.rst
 ==================  ========  ============  ======  =======  =====  ========  ===  ==========  ===========================
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` and holds

@@ -5,7 +5,8 @@ This layout is built from the RTL of 5f70674 (orbit parity in the header and
 the bridge's longer ready low after rst_n) with the flow of f5a8c3d, from
 synthesis (``make gds THREADS=8``, about 6 minutes). The whole sign-off run
 (``signoff run signoff/concentrator.toml --record``) and the project's own
-scripts (``make signoff-scripts``) ran on it.
+scripts (``make signoff-scripts``) ran on it, and again on the layout of
+9278726, which adds clock buffers at six SRAM clock pins (last section).
 
 Slew
 ----
@@ -59,7 +60,7 @@ placed cells                  44,793                 46,815
 Sign-off
 --------
 
-The whole run passed every check that applies (63 minutes, DRC 63 of them)::
+On the layout of f5a8c3d the whole run passed every check that applies (63 minutes, DRC 63 of them)::
 
     PASS  bench        16 of 16 items passed, 171 s
     PASS  antenna      1 of 1 items passed, 299 s
@@ -96,6 +97,48 @@ sign-off's clocks check passes. This stands in ``signoff/pending``.
 
 Continuous integration (``bash .ci/run`` in a clean clone at f17aebe, with
 HOME empty) passed its 5 steps in 11 minutes 22 seconds.
+
+SRAM clock pins
+---------------
+
+The tree builder balances the SRAM clock pins with the registers on
+estimated wires. After the first detailed route, the route stage of 9278726
+now extracts the layout, measures each SRAM clock pin against the mean
+register arrival at ss, and puts one clkbuf_2 beside every pin that is more
+than 0.3 ns ahead, then routes only their nets again. Six pins took one::
+
+    route: g_lane\[6\].u_lane.u_sram.u_macro/clk1 0.416 ns ahead of the mean register arrival
+    route: g_lane\[7\].u_lane.u_sram.u_macro/clk1 0.552 ns ahead of the mean register arrival
+    route: 6 clock buffers in front of SRAM clock pins
+
+The clock report then finds every SRAM pin within 0.328 ns at ss (was
+0.552), and the antenna ECO closed in two rounds (lane 0 din0[1] again, 7
+and then 11 diodes). The whole sign-off run on this layout passed as well,
+and so did every one of the project's scripts::
+
+    PASS  slack        45 of 45 items passed, 323 s
+    PASS  clocks       16 of 16 items passed, 850 s
+    PASS  lvs          10 of 10 items passed, 1752 s
+    PASS  drc          3 of 3 items passed, 3551 s
+    figures: ... power_mw=156.84 period_ns=12.475 setup_slack_ns=0.27455 hold_slack_ns=0.10209 ...
+    SIGNOFF PASS concentrator: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=============================  ==================  ==================
+figure                         layout of f5a8c3d   layout of 9278726
+=============================  ==================  ==================
+SRAM clock pins from the mean  0.552 ns            0.328 ns
+setup slack at ss (func)       +0.267 ns           +0.275 ns
+setup slack at ss (shift)      +0.281 ns           +0.280 ns
+hold slack at ff               +0.121 ns           +0.102 ns
+port registers from the mean   0.349 ns            0.352 ns
+clock skew at ss               0.770 ns            0.774 ns
+IR drop (estimate)             2.53%               2.53%
+placed cells                   46,815              46,833
+admission loop, occupancy      +2.09 ns            +2.10 ns
+=============================  ==================  ==================
+
+Continuous integration at c074c9f passed its 5 steps in 10 minutes 9
+seconds.
 
 Tried and not kept
 ------------------

@@ -14,27 +14,28 @@ and counters are reached over APB. The design is one flat level,
 
 The picture shows the cells of the final routed layout (wires and the grid
 left out), drawn and scaled by `make readme-image IMAGE_STAGE=antenna_eco`
-from the layout that commit f5a8c3d builds.
+from the layout that commit 9278726 builds.
 
 ## Targets and results
 
-Figures are from the whole sign-off run on the layout that commit f5a8c3d
+Figures are from the whole sign-off run on the layout that commit 9278726
 builds (`runs/third_route.rst`), from the RTL frozen at 5f70674, unless the
-row names another source. That run ended in SIGNOFF PASS. Timing is at ss
+row names another source. That run ended in SIGNOFF PASS, and the project's
+own scripts pass on the same layout. Timing is at ss
 1.60 V 100 C with 5% derates and extracted parasitics, hold at ff.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk period, setup at ss with OCV, func | 12.475 ns | slack +0.267 ns | sign-off slack |
-| setup at ss, shift (50 ns) | met | slack +0.281 ns | sign-off slack |
-| hold at ss, tt and ff, both modes | met | worst +0.121 ns (ff) | sign-off slack |
-| admission loop slack | 1.5 ns at placement, kept for the hysteresis revision | +2.09 ns to `occupancy`, +2.57 ns to `level` on this layout (own timing on sign-off's ss parasitics) | `runs/third_route.rst` |
-| port registers around the mean clock arrival | within 0.5 ns | 0.349 ns | sign-off clocks |
+| clk period, setup at ss with OCV, func | 12.475 ns | slack +0.275 ns | sign-off slack |
+| setup at ss, shift (50 ns) | met | slack +0.280 ns | sign-off slack |
+| hold at ss, tt and ff, both modes | met | worst +0.102 ns (ff) | sign-off slack |
+| admission loop slack | 1.5 ns at placement, kept for the hysteresis revision | +2.10 ns to `occupancy`, +2.57 ns to `level` on this layout (own timing on sign-off's ss parasitics) | `runs/third_route.rst` |
+| port registers around the mean clock arrival | within 0.5 ns | 0.352 ns | sign-off clocks |
 | slew, capacitance, fanout | within limits | met | sign-off electrical |
 | link throughput, `link_busy_permille` | at least 990 | 1000 | bench, test=workload |
 | admission trace against the model | every clk edge | 22,962 edges match on RTL, synthesized and final netlists | trace check |
 | input port to bank write | at most 6 cycles | 6 edges by construction (E1 to E7) | specification, not measured |
-| placed cells | about 34,000 (limit 68,000) | 46,815 (26,757 synthesized) | sign-off placement |
+| placed cells | about 34,000 (limit 68,000) | 46,833 (26,757 synthesized) | sign-off placement |
 | utilization | 46% at floorplan | 46.0% at floorplan, 50.8% routed | floorplan check, sign-off |
 | outline | 4:1, long edges north and south | 4729.7 x 1183.2 um core | floorplan check |
 | scan | eight chains, 20 MHz | 7 clk chains of 1,013 to 1,014 flops, 1 pclk chain of 53; shift simulation passes on the final netlist | scan check |
@@ -51,13 +52,12 @@ testbench with coverage (100% of lines and branches) and mutants (30 of 30,
 18 of 20 in control), the admission trace check on RTL and every netlist,
 constraints for both modes, the flow from synthesis through routing and an
 antenna ECO to a merged GDS, the hand-off views (`make handoff`), and the
-project's own scan shift, reset-from-X and floorplan checks. The whole
-sign-off run on the base revision's layout gives SIGNOFF PASS.
+project's own scan shift, reset-from-X, clock and floorplan checks.
 
-Open, with its figure in `signoff/pending`: the project's clock report holds
-SRAM clock pins to 0.5 ns of the mean register arrival, and lane 7's read
-clock is 0.552 ns early at ss. Until that script passes too, the base
-revision is not signed off. The hysteresis revision is not built yet.
+The base revision is signed off: the whole sign-off run gives SIGNOFF PASS
+and the project's own scripts pass on the same layout, and `signoff/pending`
+is empty. Open: the hysteresis revision is not built yet, so the hand-off of
+both revisions is not complete.
 
 ## Building and testing
 
