@@ -71,3 +71,8 @@ output_ns = [0.0, 5.6]
 [[goal]]
 figure = "bench_link_busy_permille"
 min = 990
+
+# outline at the frozen RTL: 4:1 core at 46% utilization plus its margins
+[[goal]]
+figure = "die_area_um2"
+max = 5724000
