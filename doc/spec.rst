@@ -468,8 +468,18 @@ track budget checked at trial placement first.
 Floorplan
 ---------
 
-The core is a 4:1 rectangle with its long edges north and south, started at
-46% utilization. The digitizer pins run along the north edge in slot order,
+The core is a 4:1 rectangle with its long edges north and south, sized for
+46% utilization by the RTL frozen for layout. Its synthesized cells take
+296,214 um2 and the eight SRAMs 2,276,308 um2, so the core needs
+5,592,439 um2, which at 4:1 is 4,729.7 x 1,182.4 um. Rounded to whole sites
+(0.46 um) and rows (2.72 um) the core is 4,729.72 x 1,183.2 um. The margins
+are the first whole site and row above 10 um (10.12 and 10.88 um), which gives
+a die of 4,749.96 x 1,204.96 um, or 5,723,499 um2. These boxes are fixed
+numbers in the floorplan settings, so that a later synthesis change moves
+neither the outline nor the pins, and the floorplan check fails when the
+netlist needs more than 46% of the core.
+
+The digitizer pins run along the north edge in slot order,
 slot 0 at the west end, with ``dig_valid`` and ``dig_half`` at the centre, so
 that the digitizer's wires stay straight. The link pins sit at the centre of
 the south edge. Clocks, resets, fast commands, APB and scan pins are on the

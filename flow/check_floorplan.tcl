@@ -39,9 +39,9 @@ if {$recorded eq "NULL"} {
 } else {
     set area [expr {[$recorded getValue] + [[odb::dbDoubleProperty_find $block floorplan_macro_area] getValue]}]
     set utilization [expr {$area / ($core_w * $core_h)}]
-    note [format "utilization at floorplan %.1f%%, target %.1f%%" [expr {100 * $utilization}] [expr {100 * $::env(CORE_UTILIZATION)}]]
-    if {abs($utilization - $::env(CORE_UTILIZATION)) > 0.01} {
-        fail [format "utilization at floorplan %.3f is not near %.3f" $utilization $::env(CORE_UTILIZATION)]
+    note [format "netlist utilization at floorplan %.2f%%, at most %.2f%%" [expr {100 * $utilization}] [expr {100 * $::env(CORE_UTILIZATION)}]]
+    if {$utilization > $::env(CORE_UTILIZATION)} {
+        fail [format "netlist utilization at floorplan %.4f is above %.4f" $utilization $::env(CORE_UTILIZATION)]
     }
 }
 set aspect [expr {$core_w / $core_h}]

@@ -1,4 +1,4 @@
-# Floorplan: outline from the netlist, SRAM row, keep-outs, pins, taps and spares
+# Floorplan: outline, SRAM row, keep-outs, pins, taps and spares
 source flow/common.tcl
 load_stage
 
@@ -33,25 +33,17 @@ if {$bank_count == 0} {
     error "no SRAM macros in the netlist"
 }
 
-# outline at the target utilization and aspect
-set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-set core_width [expr {sqrt($core_area * $::env(CORE_ASPECT))}]
-set core_height [expr {$core_area / $core_width}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
-set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
-set core_x0 $margin_x
-set core_y0 $margin_y
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1 [expr {$core_x1 + $margin_x}]
-set die_y1 [expr {$core_y1 + $margin_y}]
+# Outline and core as the specification derives them for the frozen RTL, so
+# that a synthesis change moves neither the die nor the published pins.
+lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 puts [format "floorplan: cells %.0f um2, %d SRAMs %.0f um2, core %.1f x %.1f um" \
     $cell_area $bank_count $macro_area $core_width $core_height]
 
-initialize_floorplan -site unithd -die_area "0 0 $die_x1 $die_y1" \
-    -core_area "$core_x0 $core_y0 $core_x1 $core_y1"
+initialize_floorplan -site unithd -die_area $::env(DIE_AREA) \
+    -core_area $::env(CORE_AREA)
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 set_layers
 
