@@ -48,6 +48,36 @@ foreach bterm [$block getBTerms] {
     set_dont_touch $buffer
     puts "place_detail: buffer added on $port"
 }
+
+# The SRAM data pins are on met4 with a gate of 0.06 um2, and their nets come
+# 100 um and more down the channel beside the SRAM. On met4 such a run passed
+# the side-area rule only by its driver's diffusion, with 3 to 7% to spare,
+# and failed where the antenna check credited none. Each data pin gets a
+# large buffer beside it, so the long run ends on a gate of 0.74 um2 and the
+# pin's own net is only as long as the macro's halo.
+set halo $::env(MACRO_HALO)
+set data_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        if {![string match din0* $pin_name] || [$iterm getNet] eq "NULL"} continue
+        set box [$iterm getBBox]
+        set macro [$inst getBBox]
+        set x [expr {[um [$box xMin]] - $halo - 4}]
+        if {[$box xMin] > ([$macro xMin] + [$macro xMax]) / 2} {
+            set x [expr {[um [$box xMax]] + $halo + 1}]
+        }
+        set name [regsub -all {[^A-Za-z0-9]+} "[$inst getName]_$pin_name" _]_buffer
+        set buffer [insert_buffer -buffer_cell $::env(SRAM_DATA_BUFFER) \
+            -load_pins [list [get_pins [$inst getName]/$pin_name]] \
+            -location [list $x [um [$box yMin]]] -buffer_name $name -net_name $name]
+        set_dont_touch $buffer
+        incr data_buffers
+    }
+}
+puts "place_detail: $data_buffers buffers beside SRAM data pins"
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

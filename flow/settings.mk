@@ -72,7 +72,8 @@ export MAX_ROUTING_LAYER = met4
 export PLACE_DENSITY = 0.55
 export PLACE_SEED = 1
 export PORT_BUFFER = sky130_fd_sc_hd__buf_2
-PLACE_SETTINGS = PLACE_DENSITY PLACE_SEED PORT_BUFFER
+export SRAM_DATA_BUFFER = sky130_fd_sc_hd__buf_8
+PLACE_SETTINGS = PLACE_DENSITY PLACE_SEED PORT_BUFFER SRAM_DATA_BUFFER
 
 # global-route estimate after placement
 export ROUTE_ADJUST = met1 0.45 met2 0.35 met3 0.1 met4 0.1
