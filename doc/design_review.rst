@@ -111,16 +111,21 @@ test named in the last column before anything was changed.
      - minor
      - The specification states the read latency (5) and counts the frame
        at t + 5 for each cycle t with at least two committed words.
-     - The workload run prints the figure: 1000. The run with an idle gap
-       inserted is not written yet (open).
+     - The workload run prints the figure: 1000. Bench run test=halves,
+       part idle_gap: one cell a crossing with idle gaps of 1 to 40 cycles.
+       The figure is 1000 at read latency 5 against 941, 464 and 500 at 3,
+       4 and 6, and after every gap of 8 cycles or more the first packet is
+       in the frame five cycles after its commit (passes).
    * - R10
      - One CRC word per one-crossing packet leaves 3 FIFO words a crossing,
        not 4. Watermarks set from 4 would sit 25% too high.
      - minor
      - The specification derives the net drain, 4(m+1)/(m+2) words a
        crossing, and sets the watermarks and the workload from it.
-     - Specification, section Read latency and throughput. The workload's
-       measured drain rate is not recorded yet (open).
+     - Specification, section Read latency and throughput. Bench run
+       test=workload measures 3.0115 words a crossing over its 16,000
+       cycles against 4(m+1)/(m+2) = 3.0117 at its mean of 2.0473 cells a
+       packet, with no idle slot (passes).
    * - R11
      - dout1 may drive 27.6 fF. 550 um of met2 down to the south band is
        about 75 fF, 2.8 times over, for about 28 of 32 bits.

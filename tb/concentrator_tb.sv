@@ -1011,7 +1011,47 @@ module concentrator_tb;
     $display("workload: %0d cycles, %0d crossings, top level %0d, %0d admitted, %0d dropped",
              end_edge - start_edge, crossings_sent, top_level, admissions, drops);
     if (top_level == 0) fail("the workload never raised the level");
+    check_drain();
     check_counters();
+  endtask
+
+  // Net drain over the workload's measured window. The FIFO words fetched are
+  // taken from the model's occupancy, and the packet sizes from the link.
+  longint drain_words = 0;
+  longint drain_cycles = 0;
+  longint drain_slots [8] = '{default: 0};
+  logic [12:0] occupancy_last = 0;
+
+  always @(negedge clk) begin
+    if (measure_on) begin
+      drain_cycles++;
+      drain_words += longint'(occupancy_last) + longint'(model_admitted) - longint'(model_occupancy);
+      drain_slots[link_frame[63:61]]++;
+      drain_slots[link_frame[31:29]]++;
+    end
+    occupancy_last = model_occupancy;
+  end
+
+  // A busy link carries H headers, C cells and H CRC words, so it drains
+  // 4(H + C) / (2H + C) words a crossing, which is 4(m+1)/(m+2) at the mean m.
+  // Idle slots and orbit markers can only lower the measured rate.
+  task automatic check_drain();
+    real rate, mean_cells, predicted, idle_share;
+    longint headers, cells;
+    headers = drain_slots[1];
+    cells = drain_slots[2];
+    if (drain_cycles == 0 || headers == 0) begin
+      fail("no packet left in the drain window");
+      return;
+    end
+    rate = 4.0 * real'(drain_words) / real'(2 * drain_cycles);
+    mean_cells = real'(cells) / real'(headers);
+    predicted = 4.0 * (mean_cells + 1.0) / (mean_cells + 2.0);
+    idle_share = real'(drain_slots[0] + drain_slots[4]) / real'(2 * drain_cycles);
+    $display("workload: drain %0.4f words a crossing, mean %0.4f cells a packet, 4(m+1)/(m+2) = %0.4f, %0d idle slots and %0d orbit markers in %0d cycles",
+             rate, mean_cells, predicted, drain_slots[0], drain_slots[4], drain_cycles);
+    if (rate > predicted * 1.002 || rate < predicted * (1.0 - idle_share) * 0.998)
+      fail($sformatf("drain %0.4f words a crossing against %0.4f from the mean packet", rate, predicted));
   endtask
 
   // DROPPED_CELLS up to its saturation, crossing the top of its range in single cells
@@ -1569,6 +1609,113 @@ module concentrator_tb;
 
     wait_quiet();
     check_counters();
+    idle_gap_cases();
+  endtask
+
+  // idle gaps in light traffic
+
+  localparam int READ_LATENCY = 5;
+
+  bit gap_measure = 0;
+  bit gap_committed [8] = '{default: 0};
+  longint gap_counted [8] = '{default: 0};
+  longint gap_busy [8] = '{default: 0};
+
+  // The busy figure is counted at the stated read latency and, for
+  // comparison, at latencies 3, 4 and 6.
+  always @(negedge clk) begin
+    if (gap_measure)
+      for (int latency = 3; latency <= 6; latency++)
+        if (gap_committed[(edge_count + 8 - latency) % 8]) begin
+          gap_counted[latency] += 2;
+          gap_busy[latency] += longint'(link_frame[63:32] != 0) + longint'(link_frame[31:0] != 0);
+        end
+    gap_committed[edge_count % 8] = gap_measure && model_committed >= 2;
+  end
+
+  task automatic push_light(input int count);
+    repeat (count) begin
+      pair_a.push_back(1);
+      pair_b.push_back(0);
+      push_tokens("AB");
+    end
+  endtask
+
+  // After a gap of at least eight cycles the FIFO is empty, so the first packet
+  // committed after it must be the frame exactly five cycles later, with four
+  // idle frames before it.
+  task automatic gap_case(input int gap);
+    int waited, first;
+    logic [63:0] frames [READ_LATENCY + 1];
+
+    do @(negedge clk); while (tokens.size() != 0);
+    push_light(8);
+    repeat (gap) push_tokens("-");
+    push_light(8);
+    while (tokens.size() > 16) @(negedge clk);
+    if (gap < 8) return;
+
+    waited = 0;
+    while (model_committed < 2 && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (model_committed < 2) begin
+      fail($sformatf("idle_gap: no packet committed after a gap of %0d cycles", gap));
+      return;
+    end
+    first = edge_count;
+    foreach (frames[i]) begin
+      if (i > 0) @(negedge clk);
+      frames[i] = link_frame;
+    end
+    for (int i = 1; i < READ_LATENCY; i++)
+      if (frames[i] != 0)
+        fail($sformatf("idle_gap: frame %0d cycles after the commit at cycle %0d holds %s", i, first,
+                       frame_text(frames[i])));
+    if (frames[READ_LATENCY][63:61] != 3'b001 || frames[READ_LATENCY][31:29] != 3'b010)
+      fail($sformatf("idle_gap: frame %0d cycles after the commit at cycle %0d holds %s", READ_LATENCY, first,
+                     frame_text(frames[READ_LATENCY])));
+  endtask
+
+  task automatic idle_gap_cases();
+    int gaps [7] = '{1, 2, 3, 5, 8, 13, 40};
+    int figure [8];
+
+    traffic_on = 0;
+    orbit_period = 0;
+    gap_permille = 0;
+    error_permille = 0;
+    cycles(2);
+    tokens.delete();
+    marks.delete();
+    commands.delete();
+    pair_a.delete();
+    pair_b.delete();
+    start_up();
+    program_thresholds(100, 300);
+    pattern = PATTERN_COUNTS;
+    empty_between = 0;
+    apply_settings();
+    push_tokens("--ab");
+    wait_apply();
+
+    gap_measure = 1;
+    foreach (gaps[i]) gap_case(gaps[i]);
+    wait_quiet();
+    gap_measure = 0;
+    check_counters();
+
+    for (int latency = 3; latency <= 6; latency++)
+      figure[latency] = (gap_counted[latency] == 0) ? -1 : int'((gap_busy[latency] * 1000) / gap_counted[latency]);
+    $display("idle_gap: busy figure at read latency 3 to 6: %0d %0d %0d %0d, over %0d counted slots at %0d",
+             figure[3], figure[4], figure[5], figure[6], gap_counted[READ_LATENCY], READ_LATENCY);
+    if (figure[READ_LATENCY] != 1000)
+      fail($sformatf("idle_gap: busy figure %0d in light traffic", figure[READ_LATENCY]));
+    for (int latency = 3; latency <= 6; latency++)
+      if (latency != READ_LATENCY && (figure[latency] < 0 || figure[latency] >= 1000))
+        fail($sformatf("idle_gap: the figure at read latency %0d is %0d, so the gaps do not tell it from %0d",
+                       latency, figure[latency], READ_LATENCY));
   endtask
 
   task automatic test_mixed();
@@ -2074,7 +2221,257 @@ module concentrator_tb;
     foreach (labels[i]) bcr_case(labels[i], scripts[i], commands_text[i], numbers[i]);
   endtask
 
-  // The four parts run alone or in turn, each from a reset of both domains.
+  // both resets around a transfer
+
+  // reset orders, 2 being both at once
+  localparam int ORDER_CLK = 0;
+  localparam int ORDER_APB = 1;
+  localparam int ORDER_CLK_FIRST = 3;
+  localparam int ORDER_APB_FIRST = 4;
+
+  string order_names [5] = '{"rst_n alone", "presetn alone", "both at once", "rst_n first", "presetn first"};
+  int reset_order_outcomes [2] = '{default: 0};
+
+  // One write with rst_n, presetn or both falling at offset ns from its setup
+  // phase, the second reset up to 150 ns after the first. Each reset is held
+  // for its own random time, so they are released in either order. A write
+  // that lands on the stray address, which the master drives as presetn falls,
+  // would show a request that took the address after it was raised.
+  task automatic reset_order_cut(input int order, input real offset);
+    logic [11:0] target, stray;
+    logic [31:0] value, landed, stray_before, unused;
+    logic [11:0] addresses [2];
+    logic [31:0] values [2], readback [2];
+    logic [31:0] stray_data;
+    logic error;
+    bit ended, clk_reset, apb_reset;
+    int waits;
+    real clk_delay, apb_delay, clk_hold, apb_hold, lag;
+    realtime origin, released;
+    string where;
+
+    clk_reset = order != ORDER_APB;
+    apb_reset = order != ORDER_CLK;
+    lag = (order == ORDER_CLK_FIRST || order == ORDER_APB_FIRST) ? real'(test_pick(5, 150)) : 0.0;
+    clk_delay = (order == ORDER_APB_FIRST) ? lag : 0.0;
+    apb_delay = (order == ORDER_CLK_FIRST) ? lag : 0.0;
+    clk_hold = real'(test_pick(3, 400)) + 0.7;
+    apb_hold = real'(test_pick(101, 350)) + 0.29;
+
+    target = pick_target();
+    stray = pick_setting(target);
+    stray_before = setting_now(stray);
+    do value = test_random();
+    while ((value & setting_mask(target)) == setting_now(target) || (value & setting_mask(target)) == setting_reset(target));
+    landed = value & setting_mask(target);
+    do stray_data = test_random();
+    while ((stray_data & setting_mask(stray)) == stray_before || (stray_data & setting_mask(stray)) == setting_reset(stray));
+    apb.reset_paddr = stray;
+    apb.reset_pwrite = 1;
+    apb.reset_pwdata = stray_data;
+
+    @(posedge pclk);
+    origin = $realtime + 2 * PCLK_NS;
+    fork
+      begin
+        @(posedge pclk);
+        #1;
+        apb.transfer(1, target, value, unused, error, ended, waits);
+      end
+      if (clk_reset) begin
+        #(2 * PCLK_NS + offset + clk_delay);
+        rst_n = 0;
+        forget_settings();
+        #(clk_hold);
+        rst_n = 1;
+      end
+      if (apb_reset) begin
+        #(2 * PCLK_NS + offset + apb_delay);
+        presetn = 0;
+        #(apb_hold);
+        presetn = 1;
+      end
+    join
+    apb_writes++;
+    wait (rst_n && presetn);
+    released = $realtime;
+    apb.reset_paddr = '0;
+    apb.reset_pwrite = 0;
+    apb.reset_pwdata = '0;
+    while ($realtime < released + 8 * PCLK_NS + 1.0) @(posedge pclk);
+
+    addresses = '{target, stray};
+    values = '{landed, setting_now(stray)};
+    read_back(addresses, values, readback);
+    where = $sformatf("write 0x%03h = %08h, %s, first reset %0.1f ns into the transfer, lag %0.1f ns",
+                      target, value, order_names[order], offset, lag);
+    if (ended && error) apb_errors_seen++;
+    if (readback[1] != setting_now(stray))
+      fail($sformatf("%s: stray 0x%03h reads %0h, expected %0h", where, stray, readback[1], setting_now(stray)));
+    if (ended && !error && !clk_reset && readback[0] != landed)
+      fail($sformatf("%s: ended OKAY, reads %0h, expected %0h", where, readback[0], landed));
+    else if (readback[0] != landed && readback[0] != setting_now(target))
+      fail($sformatf("%s: reads %0h, neither %0h nor %0h", where, readback[0], landed, setting_now(target)));
+    reset_order_outcomes[readback[0] == landed]++;
+  endtask
+
+  // Two writes back to back with presetn falling around the end of the first.
+  task automatic back_to_back_cut(input real offset);
+    logic [11:0] addresses [2], stray;
+    logic [31:0] values [2], landed [2], old_values [2], readback [2], stray_before, unused;
+    logic [11:0] check_addresses [2];
+    logic [31:0] check_values [2];
+    logic slave_errors [2];
+    bit ended [2];
+    int waits [2];
+    string where;
+
+    addresses[0] = pick_target();
+    addresses[1] = pick_setting(addresses[0]);
+    do stray = pick_setting(addresses[1]); while (stray == addresses[0]);
+    stray_before = setting_now(stray);
+    foreach (addresses[i]) begin
+      old_values[i] = setting_now(addresses[i]);
+      do values[i] = test_random(); while ((values[i] & setting_mask(addresses[i])) == old_values[i]);
+      landed[i] = values[i] & setting_mask(addresses[i]);
+    end
+    apb.reset_paddr = stray;
+    apb.reset_pwrite = 1;
+    apb.reset_pwdata = (stray_before + 32'd1) & setting_mask(stray);
+    ended = '{0, 0};
+    slave_errors = '{0, 0};
+
+    @(posedge pclk);
+    fork
+      begin
+        @(posedge pclk);
+        #1;
+        for (int i = 0; i < 2; i++)
+          if (i == 0 || ended[0]) apb.transfer(1, addresses[i], values[i], unused, slave_errors[i], ended[i], waits[i]);
+      end
+      begin
+        #(2 * PCLK_NS + offset);
+        presetn = 0;
+        #(real'(test_pick(101, 250)) + 0.29);
+        presetn = 1;
+      end
+    join
+    apb_writes += 2;
+    apb.reset_paddr = '0;
+    apb.reset_pwrite = 0;
+    apb.reset_pwdata = '0;
+    repeat (9) @(posedge pclk);
+
+    for (int i = 0; i < 2; i++) begin
+      check_addresses = '{addresses[i], stray};
+      check_values = '{landed[i], stray_before};
+      read_back(check_addresses, check_values, readback);
+      where = $sformatf("back-to-back write 0x%03h with presetn at %0.1f ns", addresses[i], offset);
+      if (ended[i] && !slave_errors[i] && readback[0] != landed[i])
+        fail($sformatf("%s: ended OKAY, reads %0h, expected %0h", where, readback[0], landed[i]));
+      else if (readback[0] != landed[i] && readback[0] != old_values[i])
+        fail($sformatf("%s: reads %0h, neither %0h nor %0h", where, readback[0], landed[i], old_values[i]));
+      if (readback[1] != stray_before)
+        fail($sformatf("%s: stray 0x%03h changed from %0h to %0h", where, stray, stray_before, readback[1]));
+    end
+  endtask
+
+  // Each order of the two resets against points of a write, with extra points
+  // between the edge that raises the request and the access in clk.
+  task automatic apb_reset_trials();
+    real offsets [$];
+    for (int step = 0; step < 10; step++)
+      offsets.push_back(-60.0 + (real'(step) + real'(test_pick(0, 999)) / 1000.0) * 760.0 / 10.0);
+    for (int step = 0; step < 8; step++) offsets.push_back(200.0 + 5.0 * real'(step) + real'(test_pick(0, 49)) / 10.0);
+
+    for (int order = ORDER_CLK; order <= ORDER_APB_FIRST; order++)
+      foreach (offsets[i]) reset_order_cut(order, offsets[i]);
+    for (int step = 0; step < 16; step++)
+      back_to_back_cut(200.0 + (real'(step) + real'(test_pick(0, 999)) / 1000.0) * 600.0 / 16.0);
+    $display("apb_resets: %0d cut writes kept the old or reset value, %0d took the new one",
+             reset_order_outcomes[0], reset_order_outcomes[1]);
+  endtask
+
+  // resets in the crossing pipeline
+
+  // One crossing with rst_n asserted after its edge E<reset_edge>, then
+  // three scripted crossings whose numbers must count from 0 again. In test
+  // mode the pulse is shorter than a clk cycle and the domain leaves reset at
+  // once, so the ports stay quiet until the model's release has passed.
+  task automatic crossing_reset_case(input bit test_mode, input int reset_edge, input string hit_marks,
+                                     input string marks_text, input string numbers);
+    int start_edge, base, waited;
+    string seen;
+
+    // a few live channels, so that the hit crossing has cells in the lanes
+    do @(negedge clk); while (tokens.size() != 0);
+    while ($realtime < rst_rise_time + 8 * PCLK_NS + 1.0) @(posedge pclk);
+    for (int i = 0; i < 4; i++) reg_write(12'(4 * ((i < 2) ? i : SLOTS + i - 2)), 32'(test_pick(100, 400)));
+    command(1, 0, PHASE_ANY);
+    push_tokens("--ab");
+    wait_apply();
+    cycles(6);
+    scan_mode = test_mode;
+    @(posedge clk);
+    #1;
+    start_edge = edge_count + 2;
+    push_script("AB", hit_marks);
+    while (edge_count < start_edge + reset_edge - 1) begin
+      @(posedge clk);
+      #1;
+    end
+    #(test_pick(0, int'(period_ns) - 3) * 1.0 + 0.6);
+    rst_n = 0;
+    forget_settings();
+    if (test_mode) begin
+      #(period_ns * 0.6);
+      rst_n = 1;
+      cycles(4);
+      scan_mode = 0;
+    end else begin
+      cycles(test_pick(1, 3));
+      @(posedge clk);
+      #(test_pick(1, int'(period_ns) - 2) * 1.0 - 0.3);
+      rst_n = 1;
+    end
+    wait (domain_sync[1]);
+
+    base = crossings_sent;
+    push_script("ABABAB", marks_text);
+    waited = 0;
+    while (!header_number.exists(base + 3) && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    seen = "";
+    for (int i = 0; i < 3; i++) begin
+      if (!header_number.exists(base + 1 + i)) begin
+        fail($sformatf("crossing_resets: no header for crossing %0d after a reset at E%0d", i + 1, reset_edge));
+        return;
+      end
+      seen = {seen, $sformatf(" %0d", header_number[base + 1 + i])};
+      if (header_number[base + 1 + i] != int'(numbers[i]) - int'("0"))
+        fail($sformatf("crossing_resets: %s reset after E%0d, marks %s: crossing %0d has number %0d, expected %s",
+                       test_mode ? "test mode" : "functional", reset_edge, marks_text, i + 1,
+                       header_number[base + 1 + i], numbers.substr(i, i)));
+    end
+    $display("crossing_resets: %s reset after E%0d, marks %s on the hit crossing and %s after: numbers%s",
+             test_mode ? "test mode" : "functional", reset_edge, hit_marks, marks_text, seen);
+  endtask
+
+  task automatic crossing_reset_cases();
+    string hit_marks [4] = '{"..", "b.", ".b", "x."};
+    string marks_text [4] = '{"......", ".b....", "..b...", "x.o..."};
+    string numbers [4] = '{"012", "001", "001", "012"};
+
+    hits(3000, 500, 4095, 50);
+    for (int mode = 0; mode < 2; mode++)
+      for (int reset_edge = 1; reset_edge <= 6; reset_edge++)
+        crossing_reset_case(mode, reset_edge, hit_marks[(reset_edge + mode) % 4], marks_text[reset_edge % 4],
+                            numbers[reset_edge % 4]);
+  endtask
+
+  // The parts run alone or in turn, each from a reset of both domains.
   task automatic test_races();
     int first, last;
     case (test_name)
@@ -2082,9 +2479,11 @@ module concentrator_tb;
       "clk_cut": first = 1;
       "orbit_queue": first = 2;
       "bcr_phase": first = 3;
+      "apb_resets": first = 4;
+      "crossing_resets": first = 5;
       default: first = 0;
     endcase
-    last = (test_name == "races") ? 3 : first;
+    last = (test_name == "races") ? 5 : first;
 
     for (int part = first; part <= last; part++) begin
       traffic_on = 0;
@@ -2104,10 +2503,12 @@ module concentrator_tb;
         0: apb_cut_trials();
         1: clk_cut_trials();
         2: orbit_queue_cases();
-        default: bcr_phase_cases();
+        3: bcr_phase_cases();
+        4: apb_reset_trials();
+        default: crossing_reset_cases();
       endcase
 
-      if (part < 2) sweep_registers();
+      if (part < 2 || part == 4) sweep_registers();
       else begin
         wait_quiet();
         check_counters();
@@ -2141,9 +2542,10 @@ module concentrator_tb;
       "reset": test_reset();
       "settings": test_settings();
       "halves": test_halves();
+      "idle_gap": idle_gap_cases();
       "armed": test_armed();
       "random": test_mixed();
-      "apb_cut", "clk_cut", "orbit_queue", "bcr_phase", "races": test_races();
+      "apb_cut", "clk_cut", "orbit_queue", "bcr_phase", "apb_resets", "crossing_resets", "races": test_races();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the admission probes of a flat netlist, from its register names."""
+"""Write the admission and SRAM probes of a flat netlist, from its instance names."""
 
 import re
 import sys
@@ -14,6 +14,8 @@ SIGNALS = {"occupancy": "dut_occupancy", "level": "dut_level",
 INSTANCE = re.compile(
     r"(sky130_fd_sc_hd__s?e?df\w*)\s+\\u_admission\.(\w+?)(?:_reg)?(?:\[(\d+)\])?(?:\$\S*)?\s+\((.*?)\);",
     re.S)
+MACRO = re.compile(r"sky130_sram_2kbyte_1rw1r_32x512_8\s+\\g_lane\[(\d+)\]\.u_lane\.u_sram\.u_macro\s")
+LANES = 8
 OUTPUT = re.compile(r"\.(Q|Q_N)\s*\(\s*(\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)\s*\)")
 
 
@@ -46,7 +48,7 @@ def main():
         else:
             fail(f"the flop of u_admission.{register}[{index}] drives nothing")
 
-    lines = ["// Admission registers of the netlist, by flop output"]
+    lines = ["// Admission registers of the netlist, by flop output, and SRAM write ports"]
     for register, width in REGISTERS:
         if width == 0:
             if (register, None) not in found:
@@ -59,9 +61,18 @@ def main():
             bits = [found[(register, bit)] for bit in reversed(range(width))]
         lines.append(f"assign {SIGNALS[register]} = {{{', '.join(bits)}}};")
 
+    # the SRAM model's own input registers, inside each macro instance
+    lanes = sorted(int(lane) for lane in MACRO.findall(text))
+    if lanes != list(range(LANES)):
+        fail(f"SRAM macros of lanes {lanes} in {netlist}, expected lanes 0 to {LANES - 1}")
+    for lane in lanes:
+        instance = f"bench.dut.\\g_lane[{lane}].u_lane.u_sram.u_macro "
+        for signal, register in (("csb", "csb0_reg"), ("web", "web0_reg"), ("addr", "addr0_reg"), ("din", "din0_reg")):
+            lines.append(f"assign sram_{signal}[{lane}] = {instance}.{register};")
+
     with open(output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"probes: {sum(max(width, 1) for name, width in REGISTERS)} register bits found in {netlist}")
+    print(f"probes: {sum(max(width, 1) for name, width in REGISTERS)} register bits and {len(lanes)} SRAMs found in {netlist}")
 
 
 if __name__ == "__main__":
