@@ -141,3 +141,30 @@ reason = "no register in the map is wider than 16 bits, so these read data bits 
 what = "unread_input"
 names = ["apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no writable field in the register map reaches above bit 12, so these write data bits are ignored, as the interface document states"
+
+# The project's own checks, each shown to catch a planted fault
+[[fault]]
+name = "drain_early"
+patch = "tests/faults/drain_early.patch"
+command = "tests/trace/run.sh --out build/fault_trace"
+says = "TRACE FAIL"
+
+[[fault]]
+name = "scan_gate_blocked"
+build = "tests/faults/plant.sh scan_gate build/concentrator/final.v build/concentrator/final.v"
+command = "tests/scan/run.sh build/concentrator/final.v --out build/fault_scan"
+says = "SCAN FAIL"
+needs = ["build/concentrator/final.v"]
+
+[[fault]]
+name = "count_without_reset"
+build = "tests/faults/plant.sh count_reset build/concentrator/final.v build/concentrator/final.v"
+command = "tests/xcheck/run.sh build/concentrator/final.v --out build/fault_xcheck"
+says = "XCHECK FAIL"
+needs = ["build/concentrator/final.v"]
+
+[[fault]]
+name = "write_stage"
+patch = "tests/faults/write_stage.patch"
+command = "tests/trace/run.sh --out build/fault_latency"
+says = "TRACE FAIL: latency"

@@ -35,9 +35,7 @@ mkdir -p "$out" || fail "cannot make $out"
 # Planted fault, on a copy: the first clock gate in the netlist gets its
 # test enable tied low, so it blocks the clock in shift.
 if [ $fault = 1 ]; then
-  perl -0pe 's/(sky130_fd_sc_hd__sdlclkp_\d+\s+\S+\s*\((?:(?!\);).)*?\.SCE\()[^)]*\)/${1}1\x27b0)/s' \
-    "$netlist" > "$out/fault.v"
-  cmp -s "$netlist" "$out/fault.v" && fail "fault does not apply to $netlist"
+  tests/faults/plant.sh scan_gate "$netlist" "$out/fault.v" || fail "fault does not apply to $netlist"
   netlist=$out/fault.v
   log=$out/fault.log
 else

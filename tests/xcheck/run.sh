@@ -33,9 +33,7 @@ mkdir -p "$out" || fail "cannot make $out"
 # Planted fault, on a copy: one bit of the formatter's buffer count loses
 # its reset, so the count holds X and the frames built from it stay unknown.
 if [ $fault = 1 ]; then
-  perl -0pe 's/(\\u_formatter\.buffer_count\[0\]\$\S*\s*\((?:(?!\);).)*?\.RESET_B\()[^)]*\)/${1}1\x27b1)/s' \
-    "$netlist" > "$out/fault.v"
-  cmp -s "$netlist" "$out/fault.v" && fail "fault does not apply to $netlist"
+  tests/faults/plant.sh count_reset "$netlist" "$out/fault.v" || fail "fault does not apply to $netlist"
   netlist=$out/fault.v
   log=$out/fault.log
 else
