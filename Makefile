@@ -27,7 +27,7 @@ export SYNTH_NETLIST := $(RUN)/synth.v
 export SYNTH_REPORTS := $(REPORTS)
 export SYNTH_STAGES := $(RUN)/stages
 
-.PHONY: all synth floorplan pdn scan_swap place_global scan_stitch place cts global_route route antenna_eco gds clocks ci-flow check equiv equiv-synth congestion image readme-image clean-run FORCE
+.PHONY: all synth floorplan pdn scan_swap place_global scan_stitch place cts global_route route antenna_eco gds clocks clock-levels ci-flow check equiv equiv-synth congestion image readme-image clean-run FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -170,6 +170,15 @@ clocks: $(RUN)/$(CLOCK_STAGE).odb
 	STAGE=$(CLOCK_STAGE) STAGE_INPUT=$< $(PNR_RUN) flow/clock_report.tcl 2>&1 | tee $(LOGS)/clocks_$(CLOCK_STAGE).log
 	@grep -q "^clocks: every SRAM clock pin within its limit" $(LOGS)/clocks_$(CLOCK_STAGE).log
 
+# clk tree by level, on placement estimates or on a stage's extracted SPEF
+CLOCK_LEVELS_SPEF ?= placement
+# A report only, so it never rebuilds the stage that it reads.
+clock-levels:
+	@test -f $(RUN)/$(CLOCK_STAGE).odb || { echo "no $(RUN)/$(CLOCK_STAGE).odb"; exit 1; }
+	STAGE=clock_levels STAGE_INPUT=$(RUN)/$(CLOCK_STAGE).odb CLOCK_LEVELS_SPEF=$(CLOCK_LEVELS_SPEF) $(PNR_RUN) flow/clock_levels.tcl 2>&1 \
+	  | tee $(LOGS)/clock_levels_$(CLOCK_STAGE).log | grep "^clock level"
+	@grep -q "^clock levels done" $(LOGS)/clock_levels_$(CLOCK_STAGE).log
+
 # global-route estimate and the cut west of the crossbar
 congestion: $(RUN)/place_detail.odb
 	STAGE=congestion STAGE_INPUT=$(RUN)/place_detail.odb $(PNR_RUN) flow/congestion.tcl 2>&1 | tee $(LOGS)/congestion.log > /dev/null
@@ -229,10 +238,11 @@ define expect_caught
 endef
 
 sim-faults:
-	@mkdir -p $(BUILD)/sim_faults/scan $(BUILD)/sim_faults/xcheck $(BUILD)/sim_faults/trace
+	@mkdir -p $(BUILD)/sim_faults/scan $(BUILD)/sim_faults/xcheck $(BUILD)/sim_faults/trace $(BUILD)/sim_faults/latency
 	$(call expect_caught,tests/scan/run.sh $(SIM_NETLIST) --fault --out $(BUILD)/sim_faults/scan,$(BUILD)/sim_faults/scan,^SCAN FAIL: [0-9]* of [0-9]* bits wrong,clock gate blocked in shift)
 	$(call expect_caught,tests/xcheck/run.sh $(SIM_NETLIST) --fault --out $(BUILD)/sim_faults/xcheck,$(BUILD)/sim_faults/xcheck,^XCHECK FAIL: [1-9][0-9]* unknown,buffer count without reset)
 	$(call expect_caught,tests/trace/run.sh --netlist $(SIM_NETLIST) --fault --out $(BUILD)/sim_faults/trace,$(BUILD)/sim_faults/trace,^TRACE FAIL: [1-9][0-9]* mismatching edges,occupancy bit stuck low)
+	$(call expect_caught,tests/trace/run.sh --design $(DESIGN_JSON) --fault-latency --out $(BUILD)/sim_faults/latency,$(BUILD)/sim_faults/latency,^TRACE FAIL: latency [0-9]* edges above 6,extra write stage in the RTL)
 
 # Whole sign-off from the routed layout: the sign-off command, then the
 # project's own checks on the final netlist. Every step runs, and the target
