@@ -68,10 +68,13 @@ address         name                    kind  bits   reset and meaning
 0x210           WATERMARK1              RW    12:0   SIZE/2 (2048)
 0x214           WATERMARK2              RW    12:0   5 x SIZE/8 (2560)
 0x218           WATERMARK3              RW    12:0   3 x SIZE/4 (3072)
-0x21C           WATERMARK_CONTROL       RW    5:0    0; HYSTERESIS, reserved:
-                                                     reads 0 and ignores
-                                                     writes in the base
-                                                     revision
+0x21C           WATERMARK_CONTROL       RW    5:0    0; HYSTERESIS in the
+                                                     hysteresis revision,
+                                                     read back from its
+                                                     pending copy; reserved
+                                                     in the base revision,
+                                                     where it reads 0 and
+                                                     ignores writes
 0x220           CONTROL                 W     0      writing 1 to bit 0 clears
                                                      the three counters and
                                                      the peak occupancy at

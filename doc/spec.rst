@@ -479,6 +479,13 @@ numbers in the floorplan settings, so that a later synthesis change moves
 neither the outline nor the pins, and the floorplan check fails when the
 netlist needs more than 46% of the core.
 
+The layout holds about 46,000 placed cells besides taps and fill. Synthesis
+gives 26,757. Timing repair adds about 15,000 repeaters, most of them in the
+north band around the crossbar and admission_control, whose wide selects fan
+out to hundreds of mux cells and whose data runs out to lanes up to 2.4 mm
+away. The clock trees, port and SRAM data pin buffers, hold buffers, antenna
+cells and spares add about 3,000 more.
+
 The digitizer pins run along the north edge in slot order,
 slot 0 at the west end, with ``dig_valid`` and ``dig_half`` at the centre, so
 that the digitizer's wires stay straight. The link pins sit at the centre of
@@ -552,3 +559,10 @@ difference WM_L - HYSTERESIS is formed signed and one bit wider and is taken
 as at least 1. So when HYSTERESIS is at or above WM_L (for example WM1 = 40 and
 HYSTERESIS = 63) the level falls once the FIFO is empty, rather than never, and
 no unsigned wrap can let it fall early.
+
+Note that HYSTERESIS at 0 does not give the base behaviour exactly. When the
+new occupancy equals WM_L, the base lets the level fall, because a level
+counts the watermarks that the occupancy exceeds, while the revision holds
+it, because WM_L is not below itself. WM_L is always the register of level
+L, so with watermarks written out of order the hold follows that register
+and not the L-th smallest watermark.

@@ -20,6 +20,8 @@ N = 8 second route  4d5be40   route         +0.20   0.00     +0.08  --        0 
 N = 8 antenna ECO   c401115   ECO, signoff  +0.18   0.00     +0.10  --        0    493,722     second_route.rst
 N = 8 third route   f5a8c3d   signoff       +0.27   0.00     +0.12  --        0    511,290     third_route.rst
 N = 8 SRAM clocks   9278726   signoff       +0.27   0.00     +0.10  --        0    511,352     third_route.rst
+N = 8 NDR on tree   b2daf11+  route         +0.53   0.00     -0.11  --        0    --          closure_layout.rst
+N = 8 data buffers  b2daf11   signoff       +0.22   0.00     +0.15  --        0    504,190     closure_layout.rst
 ==================  ========  ============  ======  =======  =====  ========  ===  ==========  ===========================
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` and holds

@@ -1,15 +1,15 @@
 name,figure,value
 concentrator,bench_link_busy_permille,1000
-concentrator,cell_area_um2,511352
+concentrator,cell_area_um2,504186
 concentrator,core_area_um2,5.5962e+06
 concentrator,die_area_um2,5.72351e+06
-concentrator,excepted_endpoints,5880
+concentrator,excepted_endpoints,5876
 concentrator,exceptions,8
-concentrator,hold_slack_ns,0.102087
+concentrator,hold_slack_ns,0.152388
 concentrator,max_delays_ns,62.475
 concentrator,period_ns,12.475
-concentrator,power_mw,156.839
-concentrator,setup_slack_ns,0.274548
+concentrator,power_mw,155.148
+concentrator,setup_slack_ns,0.216454
 concentrator,synth_cells,26757
-concentrator,timed_endpoints,35878
-concentrator,wire_length_um,5.76912e+06
+concentrator,timed_endpoints,35876
+concentrator,wire_length_um,5.7605e+06
