@@ -14,50 +14,56 @@ and counters are reached over APB. The design is one flat level,
 
 The picture shows the cells of the final routed layout (wires and the grid
 left out), drawn and scaled by `make readme-image IMAGE_STAGE=antenna_eco`
-from the layout that commit 9278726 builds.
+from the layout that commit b2daf11 builds.
 
 ## Targets and results
 
-Figures are from the whole sign-off run on the layout that commit 9278726
-builds (`runs/third_route.rst`), from the RTL frozen at 5f70674, unless the
-row names another source. That run ended in SIGNOFF PASS, and the project's
-own scripts pass on the same layout. Timing is at ss
-1.60 V 100 C with 5% derates and extracted parasitics, hold at ff.
+Figures are from the whole sign-off runs of the layout that commit b2daf11
+builds, from the RTL frozen at 5f70674 (`runs/closure_layout.rst`), unless
+the row names another source. Both runs ended in SIGNOFF PASS apart from the
+record check of the first, which the second renewed, and the project's own
+scripts pass on the same layout. Timing is at ss 1.60 V 100 C with 5%
+derates and extracted parasitics, hold at ff.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk period, setup at ss with OCV, func | 12.475 ns | slack +0.275 ns | sign-off slack |
-| setup at ss, shift (50 ns) | met | slack +0.280 ns | sign-off slack |
-| hold at ss, tt and ff, both modes | met | worst +0.102 ns (ff) | sign-off slack |
-| admission loop slack | 1.5 ns at placement, kept for the hysteresis revision | +2.10 ns to `occupancy`, +2.57 ns to `level` on this layout (own timing on sign-off's ss parasitics) | `runs/third_route.rst` |
-| port registers around the mean clock arrival | within 0.5 ns | 0.352 ns | sign-off clocks |
+| clk period, setup at ss with OCV, func | 12.475 ns | slack +0.216 ns | sign-off slack |
+| setup at ss, shift (50 ns) | met | slack +0.915 ns | sign-off slack |
+| hold at ss, tt and ff, both modes | met | worst +0.152 ns (ff) | sign-off slack |
+| admission loop slack | 1.5 ns at placement, kept for the hysteresis revision | +1.83 ns to `occupancy`, +2.02 ns to `level` (own timing on sign-off's ss parasitics) | `runs/closure_layout.rst` |
+| port registers around the mean clock arrival | within 0.5 ns | 0.329 ns | sign-off clocks |
 | slew, capacitance, fanout | within limits | met | sign-off electrical |
 | link throughput, `link_busy_permille` | at least 990 | 1000 | bench, test=workload |
-| admission trace against the model | every clk edge | 22,962 edges match on RTL, synthesized and final netlists | trace check |
-| input port to bank write | at most 6 cycles | 6 edges by construction (E1 to E7) | specification, not measured |
-| placed cells | about 34,000 (limit 68,000) | 46,833 (26,757 synthesized) | sign-off placement |
-| utilization | 46% at floorplan | 46.0% at floorplan, 50.8% routed | floorplan check, sign-off |
-| outline | 4:1, long edges north and south | 4729.7 x 1183.2 um core | floorplan check |
+| admission trace against the model | every clk edge | 22,962 workload and 7,837 lanes edges match on RTL, synthesized and final netlists | trace check |
+| input port to bank write | at most 6 cycles | at most 6 edges over 33,937 SRAM words (5 on the workload, 6 on the lanes run) on RTL, synthesized and final netlists | trace check |
+| placed cells | about 46,000 (limit 68,000) | 45,785 (26,757 synthesized) | sign-off placement, classes in `runs/closure_layout.rst` |
+| outline | 4:1 core at 46%, die at most 5,724,000 um2 | 4,749.96 x 1,204.96 um die (5,723,512 um2), netlist at 45.97% of the core | sign-off goals, floorplan check |
+| utilization | 46% at floorplan | 50.6% routed | sign-off placement |
 | scan | eight chains, 20 MHz | 7 clk chains of 1,013 to 1,014 flops, 1 pclk chain of 53; shift simulation passes on the final netlist | scan check |
 | signal layers | met1 to met4, met5 grid only | met1 to met4 | sign-off routing |
-| static IR drop | 3% per rail | 2.53% (estimate: SRAM typical model plus 6 mW each) | sign-off ir |
-| DRC, LVS and antennas | clean | 0 DRC markers, LVS clean, no antenna fault | sign-off drc, lvs, antenna |
+| static IR drop | 3% per rail | 2.51% (estimate: SRAM typical model plus 6 mW each) | sign-off ir |
+| DRC, LVS and antennas | clean | 0 DRC markers, LVS clean, no antenna fault; no side-area fault after routing | sign-off drc, lvs, antenna |
 | equivalence | proved | synthesized, stitched and final netlists | `make equiv-synth equiv`, sign-off equiv |
+| power | reported | 155.2 mW (estimate, SRAM typical model) | sign-off power |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, review and integration documents, the
 reference model, the RTL at N = 8 (frozen at 5f70674), the self-checking
 testbench with coverage (100% of lines and branches) and mutants (30 of 30,
-18 of 20 in control), the admission trace check on RTL and every netlist,
-constraints for both modes, the flow from synthesis through routing and an
-antenna ECO to a merged GDS, the hand-off views (`make handoff`), and the
-project's own scan shift, reset-from-X, clock and floorplan checks.
+18 of 20 in control, the two survivors argued equivalent case by case in
+`tb/README.rst`), the admission trace and port-to-bank latency check on RTL
+and every netlist, constraints for both modes, the flow from synthesis
+through routing and an antenna ECO to a merged GDS with the outline fixed in
+the settings, the hand-off views (`make handoff`), and the project's own
+scan shift, reset-from-X, clock and floorplan checks, whose planted faults the
+sign-off run's faults check judges.
 
 The base revision is signed off: the whole sign-off run gives SIGNOFF PASS
 and the project's own scripts pass on the same layout, and `signoff/pending`
-is empty. Open: the hysteresis revision is not built yet, so the hand-off of
-both revisions is not complete.
+is empty. Open: the hysteresis revision (a functional ECO on the base
+layout) is not signed off yet, so the hand-off of both revisions is not
+complete. Review rows R9 and R10 are closed by bench runs.
 
 ## Building and testing
 
