@@ -164,3 +164,36 @@ mux cells and whose data runs out to eight lanes over 4.7 mm. The plan's
 estimate of about 34,000 placed cells left some 7,000 cells for everything
 that layout adds to the 26,757 synthesized ones. The layout adds 19,000,
 15,150 of them repeaters, so the specification now plans about 46,000.
+
+From a clean checkout
+---------------------
+
+A fresh clone of f050385 with an empty build folder ran ``make signoff``
+(8 threads, an empty HOME), which rebuilt the base from synthesis to GDS in
+about four minutes, ran the whole sign-off without ``--record`` and then the
+project's own scripts. The layout came out the same as that of b2daf11, and
+every figure equals the record:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  faults       4 of 4 items passed
+   PASS  record       16 of 16 items passed
+   PASS  goals        2 of 2 items passed
+   PASS  drc          3 of 3 items passed, 2098 s
+   figures: die_area_um2=5.7235e+06 setup_slack_ns=0.21645 hold_slack_ns=0.15239 power_mw=155.15 ...
+   SIGNOFF PASS concentrator: 31 passed; not applicable: frozen, rebuilt, levels
+   SCAN PASS: 7658 bits through 8 chains
+   XCHECK PASS: 978 samples of link_frame, apb_pready and apb_pslverr
+   TRACE PASS: 22962 edges compared on the workload and 7837 on lanes, 33937 SRAM words within 6 edges of the ports
+   clocks: clk at slow, insertion 5.241 to 5.812 ns (mean 5.560), skew 0.571 ns, port registers within 0.301 ns, SRAMs within 0.226 ns (limit 0.500)
+   floorplan checks passed
+   caught: clock gate blocked in shift
+   caught: buffer count without reset
+   caught: occupancy bit stuck low
+   caught: extra write stage in the RTL
+
+The base layout is final from here. The hysteresis revision starts from the
+layout of this commit, tagged ``eco-base``. The admission loop on this layout
+has +1.829 ns to ``occupancy`` and +2.021 ns to ``level`` at ss, from our own
+timing on the sign-off run's ss parasitics.
