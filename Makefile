@@ -254,11 +254,16 @@ $(FINAL_NETLIST): $(RUN)/$(FINAL_STAGE).odb flow/write_netlist.tcl
 	STAGE=write_netlist STAGE_INPUT=$< NETLIST_OUTPUT=$@ $(PNR_RUN) flow/write_netlist.tcl 2>&1 | tee $(LOGS)/write_netlist.log > /dev/null
 	@grep -q "^wrote $@" $(LOGS)/write_netlist.log
 
+# The hysteresis revision follows on the base's layout: its ECO, its whole
+# sign-off and its own checks.
 .PHONY: signoff signoff-scripts
 signoff: $(RUN)/final.gds $(FINAL_NETLIST)
 	@status=0; \
 	signoff run signoff/$(DESIGN_TOP).toml --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory eco-gds eco-netlist || status=1; \
+	signoff run signoff/$(DESIGN_TOP)_eco.toml --out $(SIGNOFF_OUT)_eco || status=1; \
+	$(MAKE) --no-print-directory eco-scripts || status=1; \
 	exit $$status
 
 signoff-scripts: $(FINAL_NETLIST)
@@ -270,7 +275,7 @@ signoff-scripts: $(FINAL_NETLIST)
 	done; \
 	exit $$status
 
-# Hand-off views of the routed layout: GDS, LEF abstract, netlist and
+# Hand-off views of both revisions' routed layouts: GDS, LEF abstract, netlist and
 # constraints, with Liberty and SPEF at the slow and the fast corner. Each
 # corner's view is written in a session of its own.
 HANDOFF_DIR := $(BUILD)/handoff/$(DESIGN_TOP)
@@ -285,6 +290,7 @@ handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corn
 	cp $(RUN)/final.gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds
 	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/$(DESIGN_TOP).v
 	@ls $(HANDOFF_DIR)
+	$(MAKE) --no-print-directory eco-handoff
 
 $(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(RUN)/$(FINAL_STAGE).odb flow/handoff.tcl constraints/view.sdc constraints/concentrator.sdc
 	@mkdir -p $(@D) $(LOGS)
@@ -292,3 +298,4 @@ $(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(RUN)/$(FINAL_STAGE).odb flow/handoff.tcl c
 	  HANDOFF_SDC=constraints/view.sdc HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_OUTPUT=$(HANDOFF_DIR)/$(DESIGN_TOP)_$* \
 	  $(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff_$*.log > /dev/null
 	@grep -q "^wrote $@" $(LOGS)/handoff_$*.log || { echo "no $* view, see $(LOGS)/handoff_$*.log"; rm -f $@; exit 1; }
+include flow/eco.mk

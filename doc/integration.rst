@@ -9,11 +9,27 @@ Concentrator interface document, and its behaviour in the Concentrator
 specification. These notes cover what the chip needs to place, power, clock
 and time the block.
 
+Revisions
+---------
+
+Both revisions ship, and the chip takes one of them. The hysteresis revision
+is a functional change made on the routed layout of the base, so outline,
+pins, pin layers, the power grid and the clock trees are the same in both,
+and one floorplan at the chip level serves either. The ports are the same
+too. The only difference at the registers is WATERMARK_CONTROL (0x21C): in
+the base it reads 0 and ignores writes, and in the hysteresis revision bits
+5:0 hold HYSTERESIS, which holds the level up as the FIFO drains (see the
+Concentrator specification, section Hysteresis revision). Software that
+leaves the register at 0 sees the same thresholds in both, except that with
+HYSTERESIS at 0 a level falls one word later, when the occupancy goes below
+its watermark rather than down to it.
+
 Views
 -----
 
-``make handoff`` writes the views of the routed layout to
-``build/handoff/concentrator/``:
+``make handoff`` writes the views of each revision's routed layout, those of
+the base to ``build/handoff/concentrator/`` and those of the hysteresis
+revision, with the same file names, to ``build/handoff/concentrator_eco/``:
 
 ============================================  ===================================
 file                                          contents
@@ -63,7 +79,7 @@ The block has one supply pair, ``VPWR`` and ``VGND``, which also feeds the
 SRAMs (their ``vccd1`` and ``vssd1``). The grid is met1 rails, met4 straps
 north to south and met5 straps east to west at a 55.2 um pitch. Every met5
 strap ends in a pin on the west and east edges, and the chip's grid joins
-the block there. The block's own static drop is 2.50% of the supply on that
+the block there. The block's own static drop is 2.51% of the supply on that
 feed (an estimate, from the SRAM's typical model plus 6 mW for each SRAM).
 The specification allows 3% per rail in all, so the chip's grid up to these
 pins has about 0.5% left.
@@ -77,14 +93,14 @@ chip delivers them as plain clock inputs. The port budgets of the interface
 document count from the mean arrival of the clock at the block's port
 registers, and the timing views give the insertion delay of each tree. The
 clk tree runs the length of the block, so its insertion delay is long. The
-views of the layout that commit 9278726 builds give (ns, from the clock pin
-with a sharp edge):
+views of the base layout (the layout that commit b2daf11 builds) give (ns,
+from the clock pin with a sharp edge):
 
 =====  ==================  ==================
 clock  ss, 1.60 V, 100 C   ff, 1.95 V, -40 C
 =====  ==================  ==================
-clk    6.60 to 7.33        2.43 to 2.69
-pclk   1.75 to 1.98        0.63 to 0.74
+clk    5.34 to 5.92        1.97 to 2.12
+pclk   1.75 to 2.00        0.63 to 0.74
 =====  ==================  ==================
 
 The chip's clock tree balances its other clk sinks against these figures.

@@ -113,3 +113,18 @@ export SRAM_GDS = $(SRAM_KIT)/gds/$(SRAM_NAME).gds
 export GDS_LAYERS = $(PLATFORM_DIR)/sky130hd.lyt
 GDS_SETTINGS = TECH_LEF SC_LEF SC_GDS SRAM_GDS GDS_LAYERS
 
+# functional ECO of the hysteresis revision
+# Registers that the revision adds or whose next state it changes, by RTL
+# name with * as the wildcard. Each new register is paired with the same bit
+# of an older register of its kind, whose clock, reset and scan enable it
+# must share.
+export ECO_REGISTERS = u_admission.level[*] u_config_regs.pending_hysteresis[*] u_config_regs.hysteresis[*] \
+    u_apb_bridge.access_rdata[0] u_apb_bridge.access_rdata[1] u_apb_bridge.access_rdata[2] \
+    u_apb_bridge.access_rdata[3] u_apb_bridge.access_rdata[4] u_apb_bridge.access_rdata[5]
+export ECO_SIBLINGS = u_config_regs.pending_hysteresis u_config_regs.pending_watermark1 \
+    u_config_regs.hysteresis u_config_regs.watermark1
+# New flops take the spare flops first. A new gate takes a free spare of
+# its own cell only within this many um.
+export ECO_SPARE_REACH = 100
+export ECO_MOVED_LIMIT = 300
+ECO_SETTINGS = ECO_REGISTERS ECO_SIBLINGS ECO_SPARE_REACH
