@@ -26,7 +26,7 @@ differs. The RTL is compared with the model through the frames, where each
 header carries the level its crossing started with, and through STATUS
 reads.
 
-The new parts run alone with ``+test=NAME``, all six with
+The new parts run alone with ``+test=NAME``, all eight with
 ``+test=hysteresis``, or after any other test with the plusarg
 ``+hysteresis``. The occupancy is steered with full crossings, crossings of
 three cells and bare headers, so it can be held at a level or walked down a
@@ -71,12 +71,53 @@ field_readback  Eleven writes, among them 0x40, 0xFFFFFFFF, 0xFFFFFFC0 and
 field_random    Six fill and drain rounds with watermarks in order, out of
                 order or random, and a random word written to the field at
                 each orbit.
+full_hold       The FIFO is kept full with full crossings at level L (1, 2
+                and 3) and WM_L is raised from 3000 to 4096, 4100 and 4120
+                with HYSTERESIS 40, 63 and 63. The new WM_L is not below any
+                occupancy, but every crossing cut to the free space leaves
+                SIZE - 2 or SIZE words, which is within the band, so the level
+                must stay at L for the 300 edges that follow (about 170 of
+                them at a cut crossing). Every header stored after the apply
+                must carry L, and once the FIFO drains each fall must come at
+                its bound.
+mark_raise      The level is at L (1, 2, 3, then 2 again) at about 1,100 words
+                and WM_L is written as the occupancy plus 1024 plus half the
+                field (63, 40, 63, 63). One edge after the apply edge the
+                remaining occupancy must lie 1024 to 1024 + HYSTERESIS below
+                WM_L, no crossing is stored there, and the level must already
+                be L - 1. The header of the crossing that starts two edges
+                after the apply edge must carry L and the one four edges after
+                it L - 1.
 ==============  ============================================================
 
 An example from the folded run, field_apply with the orbit on an A half::
 
     orbit at edge 66007, apply edge 66009, crossing 1693 from edge 66011
     carries level 1, crossing 1694 from edge 66013 level 0
+
+The last two parts reach hold decisions that steady traffic never makes.
+When the FIFO is full, the admission cuts a crossing to the free space and
+the new occupancy is SIZE less the drain (4094 or 4096). For the level to
+fall at such a crossing, WM_L would have to be 4095 with the field at 0, and
+the level would have to be at L on exactly 4095 words. With that watermark
+the level reaches L only at 4096 words, and a full FIFO drains 0 or 2 words
+an edge, so that state never comes. full_hold takes the other side of the
+compare instead. WM_L is raised above SIZE at an apply edge, so that the rule
+holds the level at every cut crossing, where a WM_L read 1024 higher would
+let it fall.
+
+mark_raise needs a gap of more than 1024 words between WM_L and the
+occupancy while the level is still L. The occupancy moves at most two words
+an edge, so only an apply edge can open such a gap, and the edge after it
+stores no crossing while crossings start every second edge. In the folded run::
+
+    mark_raise level 2 hysteresis 40: watermark 2147, apply edge 109404,
+    occupancy 1097 after it and 1097 one edge later (gap 1050)
+    mark_raise level 2 hysteresis 40: crossing 3817 carries level 2,
+    crossing 3818 level 1
+
+field_random now ends with one empty crossing when an orbit is still armed,
+because every later setting write would wait for that apply.
 
 The bench allows twelve runs, so ``+test=random +seed=10`` becomes
 ``+test=random +seed=10 +hysteresis``. The random test runs first, exactly as
@@ -95,16 +136,16 @@ and 30,740 edges).
 run                                         result
 ==========================================  ==================================
 revision runs (``design.json`` here)        12 of 12 pass, link_busy_permille
-                                            1000, 19.9 s of simulation in all
+                                            1000, 22.0 s of simulation in all
 base runs on the revision                   12 of 12 pass
-folded run                                  92,676 edges, 4.3 s
+folded run                                  115,489 edges, 4.8 s
 parts, seeds 1 to 14                        all pass
 folded run through ``tools/simulate.sh``    passes
 admission trace on the revision             22,962 edges match
 ==========================================  ==================================
 
 We planted bugs in copies of the patched RTL and ran every part on each. All
-six parts fail on the unpatched base RTL, which reads the field as 0 and never
+eight parts fail on the unpatched base RTL, which reads the field as 0 and never
 holds a level, and so does the folded run in the sign-off bench item (at edge
 7,038, on a read of the field).
 
@@ -130,6 +171,16 @@ reads active       The field reads back from the active copy. field_readback,
 no apply           The active copy follows the pending one at every edge.
                    field_apply fails, with header levels 0 and 0 where 1 and
                    0 are due, and so does field_reset.
+cut compare        Bit 10 of WM_L is inverted in the hold compare of a
+                   crossing cut to the free space (sign-off mutant 3 does
+                   this for WM1). full_hold fails at each level, with STATUS
+                   reading L - 1 where the model holds L and the headers
+                   after it mismatching. The folded run fails too.
+gap bit 10         Bit 10 of the gap of WM_L is taken as 0 in the hold
+                   compare of the remaining occupancy (sign-off mutant 28
+                   does this for WM2). mark_raise fails at each level, with
+                   header levels L and L where L and L - 1 are due. The
+                   folded run fails too.
 active kept        ``rst_n`` leaves the active copy. Not caught.
 =================  ==========================================================
 
@@ -140,3 +191,41 @@ which ``rst_n`` did clear, into the active one. The bench does not time a
 field write that lands on the apply edge itself, because the access edge of
 an APB write cannot be placed from the ports. The parts were run at N = 8
 only and on the RTL only.
+
+Sign-off mutants
+----------------
+
+The sign-off mutant check on the revision catches all 30 mutants of the
+full draw, among them mutants 3 and 28, which survived before full_hold and
+mark_raise were added. Both are caught by the folded run. The control draw
+is unchanged, with 18 caught, 2 equivalent and 2 surviving (102 and 104).
+
+======  =============================================  ======================
+mutant  change                                         status
+======  =============================================  ======================
+3       ``watermark[10]`` inverted in the cut          caught (was survived)
+        crossing hold compare
+28      ``gap[24]`` stuck at 0 in the remaining        caught (was survived)
+        occupancy hold compare
+102     ``e3_start`` inverted as the load condition    survived (control)
+        of ``header_number``
+104     ``request_load`` stuck at 1 in the APB         survived (control)
+        bridge, load of ``held_addr``
+======  =============================================  ======================
+
+Mutants 102 and 104 are in base logic that the revision does not touch,
+and the base's own mutant check leaves them too (there as 101 and 103). We
+see no port behaviour that could show either of them.
+
+* Mutant 102 loads ``header_number`` at every edge except the one that
+  should load it. ``crossing_number`` only changes at the E1 edge of a
+  crossing and crossings start at least two edges apart, so the value held
+  after that edge (taken one edge earlier) is still the number of the
+  crossing being admitted. The register is read only at the admission edge,
+  so every header carries the right number.
+* Mutant 104 lets ``held_addr`` follow ``apb_paddr`` at every pclk edge. The
+  master holds the address from the setup phase until the transfer ends, and
+  the clk side takes the held address within a few clk cycles of the
+  synchronized request, long before the next pclk edge (100 ns against
+  12.475 ns). A difference would need the address to change within that
+  window, which APB does not allow and which the bench cannot place.

@@ -1,5 +1,5 @@
---- a/model/concentrator_model.sv	2026-12-20 09:19:46.003023550 +0000
-+++ b/model/concentrator_model.sv	2026-12-20 11:08:46.107337534 +0000
+--- a/model/concentrator_model.sv	2026-12-20 12:19:39.097996765 +0000
++++ b/model/concentrator_model.sv	2026-12-20 12:19:39.105427410 +0000
 @@ -87,9 +87,11 @@
    logic [11:0] pending_threshold [CHANNELS];
    logic [11:0] pending_offset [4];
@@ -79,9 +79,9 @@
          12'h220: read_data = '0;
          12'h300: read_data = {16'b0, truncated_crossings};
          12'h304: read_data = {16'b0, dropped_crossings};
---- a/tb/concentrator_tb.sv	2026-12-20 09:19:46.003375299 +0000
-+++ b/tb/concentrator_tb.sv	2026-12-20 11:14:27.026835417 +0000
-@@ -2516,6 +2516,633 @@
+--- a/tb/concentrator_tb.sv	2026-12-20 12:19:39.100941359 +0000
++++ b/tb/concentrator_tb.sv	2026-12-20 12:19:46.430889733 +0000
+@@ -2516,6 +2516,804 @@
      end
    endtask
  
@@ -123,6 +123,10 @@
 +  logic [1:0] held_ring [8] = '{default: 0};
 +  logic [1:0] fall_ring [8] = '{default: 0};
 +  logic [1:0] level_ring [16] = '{default: 0};
++  int         occupancy_ring [16] = '{default: 0};
++  int         admitted_ring [16] = '{default: 0};
++  int         cut_holds [4] = '{default: 0};
++  localparam int CAP = (2 * N - 1 < 15) ? 2 * N - 1 : 15;
 +
 +  task automatic rule_reset();
 +    rule_pending_watermark[1] = 13'(SIZE / 2);
@@ -139,6 +143,7 @@
 +    falls.delete();
 +    held_edges = '{default: 0};
 +    held_headers = '{default: 0};
++    cut_holds = '{default: 0};
 +    fall_headers = 0;
 +    before_fall_headers = 0;
 +  endtask
@@ -222,6 +227,9 @@
 +      else if (counted < rule_level_before && expected == rule_level_before) begin
 +        held_edges[rule_level_before]++;
 +        held_ring[slot] = rule_level_before;
++        if (model_admitted != 0 && rule_occupancy_before + int'(model_admitted) == SIZE
++            && int'(model_admitted) <= CAP)
++          cut_holds[rule_level_before]++;
 +      end else if (counted < rule_level_before) begin
 +        fall_ring[slot] = rule_level_before;
 +        entry.edge_number = edge_count;
@@ -234,6 +242,8 @@
 +      end
 +    end
 +    level_ring[edge_count % 16] = model_level;
++    occupancy_ring[edge_count % 16] = model_occupancy;
++    admitted_ring[edge_count % 16] = model_admitted;
 +    rule_level_before = model_level;
 +    rule_occupancy_before = model_occupancy;
 +  end
@@ -657,13 +667,172 @@
 +    if (total_held == 0 || total_falls == 0) fail("field_random: the level was never held or never fell");
 +    orbit_period = 0;
 +    gap_permille = 0;
++
++    // An orbit after the last crossing leaves an apply armed, and every later
++    // setting write would wait for it, so one empty crossing ends it here.
++    if (apply_pending) begin
++      push_tokens("ab");
++      wait_apply();
++    end
++  endtask
++
++  // A full FIFO cuts every stored crossing to the free space, and the new
++  // occupancy is then SIZE less the drain. WM_L is raised to just above SIZE at
++  // an apply edge while the FIFO is full, with a field that keeps the level
++  // held for as long as full crossings keep coming.
++  task automatic full_hold_case(input int level, input int mark, input int field);
++    string label, steps;
++    int marks [1:3], apply, first_crossing, last_crossing, checked;
++
++    label = $sformatf("full_hold level %0d watermark %0d hysteresis %0d", level, mark, field);
++    marks = '{1000, 2000, 3000};
++    for (int l = level + 1; l <= 3; l++) marks[l] = 8191;
++    marks[level] = 3000;
++    steer_mode = STEER_IDLE;
++    hysteresis_settings(marks[1], marks[2], marks[3], field);
++
++    steer_gaps = 0;
++    steer_track(SIZE + 100, 0, 0);
++    wait_level(label, level, 8192, 3000);
++    while (int'(model_occupancy) < SIZE - 16) @(negedge clk);
++    cycles(60);
++
++    track_headers = 1;
++    start_number.delete();
++    header_level_of.delete();
++    rule_stats_clear();
++    marks[level] = mark;
++    program_watermarks(marks[1], marks[2], marks[3]);
++    command(1, 0, PHASE_ANY);
++    wait_apply();
++    apply = rule_apply_edge;
++    cycles(300);
++    reg_check(ADDR_STATUS);
++    if (model_level != level || falls.size() != 0 || cut_holds[level] == 0)
++      fail($sformatf("%s: level %0d at occupancy %0d, %0d falls, %0d cut crossings held", label, model_level,
++                     model_occupancy, falls.size(), cut_holds[level]));
++    $display("%s: apply edge %0d, %0d edges held, %0d of them at a crossing cut to the free space", label,
++             apply, held_edges[level], cut_holds[level]);
++    first_crossing = -1;
++    last_crossing = -1;
++    foreach (start_number[edge_number])
++      if (edge_number >= apply + 4) begin
++        if (first_crossing < 0) first_crossing = start_number[edge_number];
++        last_crossing = start_number[edge_number];
++      end
++
++    // drain, then every header stored after the apply must carry the held level
++    steer_gaps = 1;
++    steer_mode = STEER_IDLE;
++    wait_level(label, 0, 4, 6000);
++    cycles(60);
++    track_headers = 0;
++    checked = 0;
++    for (int number = first_crossing; number != ((last_crossing + 1) % 4096); number = (number + 1) % 4096)
++      if (header_level_of.exists(number)) begin
++        checked++;
++        if (header_level_of[number] != level)
++          fail($sformatf("%s: header of crossing %0d carries level %0d, expected %0d", label, number,
++                         header_level_of[number], level));
++      end
++    if (first_crossing < 0 || checked == 0) fail($sformatf("%s: no header stored after the apply", label));
++    $display("%s: %0d headers from crossing %0d to %0d carry level %0d", label, checked, first_crossing,
++             last_crossing, level);
++    steps = $sformatf("%0d%0d", level, level - 1);
++    for (int l = level - 1; l > 0; l--) steps = $sformatf("%s %0d%0d", steps, l, l - 1);
++    check_falls(label, steps, 0);
++  endtask
++
++  task automatic full_hold_cases();
++    full_hold_case(1, 4096, 40);
++    full_hold_case(2, 4100, 63);
++    full_hold_case(3, 4120, 63);
++  endtask
++
++  // With the level held at L, WM_L is raised at an apply edge to a little over
++  // 1024 words above the occupancy, so that only bit 10 of the gap is set above
++  // bit 5. The edge after an apply edge stores no crossing while crossings
++  // start every second edge, so the level must fall there on the remaining
++  // occupancy, and the crossing that starts three edges later shows it.
++  task automatic raise_case(input int level, input int field, input int phase);
++    string label;
++    int marks [1:3], mark, target, apply, gap, old_crossing, new_crossing, waited;
++
++    label = $sformatf("mark_raise level %0d hysteresis %0d", level, field);
++    marks = '{300, 600, 900};
++    for (int l = level + 1; l <= 3; l++) marks[l] = 8000 + l;
++    marks[level] = 900;
++    steer_mode = STEER_IDLE;
++    hysteresis_settings(marks[1], marks[2], marks[3], field);
++    steer_track(1100, 0, 0);
++    wait_level(label, level, 8192, 3000);
++    cycles(300);
++
++    steer_gaps = 0;
++    track_headers = 1;
++    start_number.delete();
++    header_level_of.delete();
++    cycles(8);
++    target = 1024 + field / 2;
++    mark = int'(model_occupancy) + target;
++    marks[level] = mark;
++    reg_write(level == 1 ? ADDR_WATERMARK1 : level == 2 ? ADDR_WATERMARK2 : ADDR_WATERMARK3, 32'(mark));
++    command(1, 0, phase);
++    wait_apply();
++    cycles(8);
++    apply = rule_apply_edge;
++    gap = mark - occupancy_ring[(apply + 1) % 16];
++    $display("%s: watermark %0d, apply edge %0d, occupancy %0d after it and %0d one edge later (gap %0d)", label,
++             mark, apply, occupancy_ring[apply % 16], occupancy_ring[(apply + 1) % 16], gap);
++    if (gap < 1024 || gap > 1024 + field)
++      fail($sformatf("%s: gap %0d after the apply edge, outside 1024 to %0d", label, gap, 1024 + field));
++    if (level_ring[apply % 16] != level || level_ring[(apply + 1) % 16] != level - 1)
++      fail($sformatf("%s: level %0d after the apply edge and %0d after the next, expected %0d and %0d", label,
++                     level_ring[apply % 16], level_ring[(apply + 1) % 16], level, level - 1));
++    if (admitted_ring[(apply + 1) % 16] != 0)
++      fail($sformatf("%s: a crossing was stored at edge %0d", label, apply + 1));
++
++    if (!start_number.exists(apply + 2) || !start_number.exists(apply + 4))
++      fail($sformatf("%s: no crossing started at edge %0d or %0d", label, apply + 2, apply + 4));
++    else begin
++      old_crossing = start_number[apply + 2];
++      new_crossing = start_number[apply + 4];
++      waited = 0;
++      while (!header_level_of.exists(new_crossing) && waited < 3000) begin
++        @(negedge clk);
++        waited++;
++      end
++      if (!header_level_of.exists(old_crossing) || !header_level_of.exists(new_crossing))
++        fail($sformatf("%s: headers of crossings %0d and %0d not seen", label, old_crossing, new_crossing));
++      else begin
++        $display("%s: crossing %0d carries level %0d, crossing %0d level %0d", label, old_crossing,
++                 header_level_of[old_crossing], new_crossing, header_level_of[new_crossing]);
++        if (header_level_of[old_crossing] != level || header_level_of[new_crossing] != level - 1)
++          fail($sformatf("%s: header levels %0d and %0d, expected %0d and %0d", label, header_level_of[old_crossing],
++                         header_level_of[new_crossing], level, level - 1));
++      end
++    end
++    reg_check(ADDR_STATUS);
++    track_headers = 0;
++    steer_gaps = 1;
++  endtask
++
++  task automatic mark_raise_cases();
++    raise_case(1, 63, PHASE_A);
++    raise_case(2, 40, PHASE_OTHER);
++    raise_case(3, 63, PHASE_A);
++    raise_case(2, 63, PHASE_A);
++    steer_track(steer_target, 2, 0);
++    wait_level("mark_raise", 0, 4, 4000);
++    steer_mode = STEER_IDLE;
 +  endtask
 +
 +  // The parts run alone or in turn. The first starts from a reset of both
 +  // domains, and each later one from the thresholds and offsets that this one
 +  // programs, with the FIFO empty.
 +  task automatic test_hysteresis();
-+    string parts [6] = '{"hold_fall", "empty_fall", "field_apply", "field_reset", "field_readback", "field_random"};
++    string parts [8] = '{"hold_fall", "empty_fall", "field_apply", "field_reset", "field_readback", "field_random",
++                         "full_hold", "mark_raise"};
 +    bit all, first;
 +    all = 1;
 +    first = 1;
@@ -703,7 +872,9 @@
 +        2: field_apply_cases();
 +        3: field_reset_cases();
 +        4: field_readback_cases();
-+        default: field_random_cases();
++        5: field_random_cases();
++        6: full_hold_cases();
++        default: mark_raise_cases();
 +      endcase
 +
 +      steer_on = 0;
@@ -715,12 +886,12 @@
    // main
  
    int watchdog_cycles = 150000;
-@@ -2546,8 +3173,11 @@
+@@ -2546,8 +3344,11 @@
        "armed": test_armed();
        "random": test_mixed();
        "apb_cut", "clk_cut", "orbit_queue", "bcr_phase", "apb_resets", "crossing_resets", "races": test_races();
 +      "hysteresis", "hold_fall", "empty_fall", "field_apply", "field_reset", "field_readback",
-+        "field_random": test_hysteresis();
++        "field_random", "full_hold", "mark_raise": test_hysteresis();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
 +    if ($test$plusargs("hysteresis")) test_hysteresis();

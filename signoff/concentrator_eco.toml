@@ -187,43 +187,47 @@ start = "build/concentrator/antenna_eco.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the functional ECO of the hysteresis revision removes dead gates, uses the spare flops, adds flops to existing clock leaves, and its slew repair may resize and so move a cell"
 except = [
-    "_21001_", "_21003_", "_21006_", "_21012_", "_21013_", "_21019_", "_21020_", "_21054_",
-    "_21065_", "_21066_", "_21067_", "_21068_", "_21069_", "_21071_", "_21072_", "_21073_",
-    "_21074_", "_21127_", "_21175_", "_21176_", "_21177_", "_21180_", "_21181_", "_21185_",
-    "_21186_", "_21187_", "_21188_", "_21189_", "_21190_", "_21191_", "_21192_", "_21193_",
-    "_21194_", "_21196_", "_21198_", "_21200_", "_21201_", "_21202_", "_21203_", "_21204_",
-    "_21205_", "_21206_", "_21207_", "_21208_", "_21209_", "_21211_", "_21212_", "_21216_",
-    "_21219_", "_21220_", "_21223_", "_21232_", "_21240_", "_21241_", "_21260_", "_21262_",
-    "_21264_", "_21265_", "_21266_", "_21319_", "_21320_", "_21322_", "_21323_", "_21324_",
-    "_21341_", "_21346_", "_21349_", "_21376_", "_21377_", "_21384_", "_21385_", "_21561_",
-    "load_slew19733", "load_slew20021", "load_slew20481", "load_slew20588", "load_slew20667",
-    "load_slew20750", "load_slew20751", "load_slew20752", "load_slew20824", "load_slew20861",
-    "load_slew20862", "load_slew42691", "load_slew42693", "load_slew46157", "load_slew46158",
-    "rebuffer10253", "rebuffer10254", "rebuffer10606", "rebuffer10607", "rebuffer10815",
-    "rebuffer11001", "rebuffer11146", "rebuffer11150", "rebuffer14042", "rebuffer14043",
-    "rebuffer16028", "rebuffer16178", "rebuffer16212", "rebuffer16242", "rebuffer16243",
-    "rebuffer16245", "rebuffer16292", "rebuffer16293", "rebuffer21930", "rebuffer24966",
-    "rebuffer25043", "rebuffer25044", "rebuffer25047", "rebuffer25048", "rebuffer25168",
-    "rebuffer25255", "rebuffer25362", "rebuffer25587", "rebuffer26672", "rebuffer26715",
-    "rebuffer26761", "rebuffer27783", "rebuffer27883", "rebuffer27884", "rebuffer27887",
-    "rebuffer27888", "rebuffer7414", "rebuffer7792", "rebuffer7793", "rebuffer8802",
-    "rebuffer8804", "rebuffer8806", "rebuffer8807", "rebuffer8808", "rebuffer8809", "rebuffer8810",
-    "rebuffer9803", "rebuffer9804", "rebuffer9805", "remap29193", "remap29360", "remap29361",
-    "remap29362", "remap29500", "remap29501", "remap29502", "remap29609", "remap29726",
-    "remap29727", "remap29728", "remap29729", "remap29817", "remap30154", "remap30436",
+    "_20788_", "_20832_", "_20998_", "_21001_", "_21003_", "_21006_",
+    "_21012_", "_21013_", "_21019_", "_21020_", "_21054_", "_21065_",
+    "_21066_", "_21067_", "_21068_", "_21069_", "_21071_", "_21072_",
+    "_21073_", "_21074_", "_21127_", "_21175_", "_21176_", "_21177_",
+    "_21180_", "_21181_", "_21182_", "_21183_", "_21184_", "_21185_",
+    "_21186_", "_21187_", "_21188_", "_21189_", "_21190_", "_21191_",
+    "_21192_", "_21193_", "_21194_", "_21196_", "_21198_", "_21200_",
+    "_21201_", "_21202_", "_21203_", "_21204_", "_21205_", "_21206_",
+    "_21207_", "_21208_", "_21209_", "_21211_", "_21212_", "_21216_",
+    "_21219_", "_21220_", "_21223_", "_21227_", "_21232_", "_21240_",
+    "_21241_", "_21260_", "_21262_", "_21264_", "_21265_", "_21266_",
+    "_21319_", "_21320_", "_21322_", "_21376_", "_21377_", "_21380_",
+    "_21384_", "_21385_", "_21561_", "load_slew18448", "load_slew20021", "load_slew20481",
+    "load_slew20588", "load_slew20667", "load_slew20747", "load_slew20750", "load_slew20751", "load_slew20752",
+    "load_slew20824", "load_slew20861", "load_slew41242", "load_slew42252", "load_slew44693", "rebuffer10606",
+    "rebuffer10607", "rebuffer10815", "rebuffer11001", "rebuffer11002", "rebuffer11003", "rebuffer11146",
+    "rebuffer11150", "rebuffer14042", "rebuffer14043", "rebuffer16028", "rebuffer16178", "rebuffer16212",
+    "rebuffer16242", "rebuffer16243", "rebuffer16501", "rebuffer21930", "rebuffer24966", "rebuffer25043",
+    "rebuffer25044", "rebuffer25168", "rebuffer25255", "rebuffer25588", "rebuffer26672", "rebuffer26715",
+    "rebuffer26761", "rebuffer27884", "rebuffer39289", "rebuffer39290", "rebuffer39291", "rebuffer39293",
+    "rebuffer39312", "rebuffer39313", "rebuffer39358", "rebuffer7414", "rebuffer7792", "rebuffer7793",
+    "rebuffer8761", "rebuffer8802", "rebuffer8804", "rebuffer8806", "rebuffer8807", "rebuffer8808",
+    "rebuffer8809", "rebuffer8810", "rebuffer9803", "rebuffer9804", "rebuffer9805", "rebuffer9810",
+    "rebuffer9814", "rebuffer9815", "rebuffer9818", "rebuffer9833", "rebuffer9834", "remap29193",
+    "remap29360", "remap29361", "remap29362", "remap29500", "remap29501", "remap29502",
+    "remap29609", "remap29726", "remap29727", "remap29728", "remap29729", "remap29732",
+    "remap29733", "remap29734", "remap29735", "remap29823", "remap29894", "remap29895",
+    "remap29896", "remap29897", "remap29995", "remap29996", "remap30154", "remap30436",
     "remap30870", "remap30924", "remap30925", "remap31040", "remap31125", "remap31126",
-    "remap31128", "remap31144", "remap31145", "remap32293", "remap32294", "remap32402",
-    "remap32870", "remap32908", "remap32909", "remap32910", "remap32911", "remap32927",
-    "remap32928", "remap32930", "remap32931", "remap32951", "remap32952", "remap33308",
-    "remap33413", "remap33414", "remap33761", "remap33763", "remap33797", "remap33822",
-    "remap33823", "remap33824", "remap33833", "remap34542", "remap34543", "remap34544",
-    "remap34559", "remap34955", "remap34956", "remap34957", "remap34973", "remap35057",
-    "remap35058", "remap35059", "remap35171", "remap35508", "remap35642", "remap35643",
-    "remap35703", "remap35704", "remap35966", "remap36170", "remap36325", "remap36326",
-    "remap36366", "remap36424", "remap36425", "remap36454", "remap36455", "remap36469",
-    "remap36470", "remap36495",
-    "spare_48_sdfrtp_1", "spare_49_sdfrtp_1", "spare_50_sdfrtp_1", "spare_51_sdfrtp_1",
-    "spare_52_sdfrtp_1", "spare_53_sdfrtp_1", "spare_54_sdfrtp_1", "spare_55_sdfrtp_1",
-    "load_slew42285",
+    "remap31128", "remap31144", "remap31145", "remap32294", "remap32402", "remap32870",
+    "remap32908", "remap32909", "remap32910", "remap32911", "remap32927", "remap32928",
+    "remap32930", "remap32931", "remap32951", "remap32952", "remap33308", "remap33413",
+    "remap33414", "remap33605", "remap33606", "remap33607", "remap33761", "remap33763",
+    "remap33796", "remap33797", "remap33822", "remap33823", "remap33824", "remap33833",
+    "remap34542", "remap34543", "remap34544", "remap34559", "remap34955", "remap34956",
+    "remap34957", "remap34973", "remap35057", "remap35058", "remap35059", "remap35171",
+    "remap35334", "remap35508", "remap35595", "remap35642", "remap35643", "remap35703",
+    "remap35704", "remap35966", "remap36170", "remap36234", "remap36235", "remap36325",
+    "remap36326", "remap36366", "remap36398", "remap36399", "remap36424", "remap36425",
+    "remap36454", "remap36455", "remap36469", "remap36470", "remap36495", "spare_48_sdfrtp_1",
+    "spare_49_sdfrtp_1", "spare_50_sdfrtp_1", "spare_51_sdfrtp_1", "spare_52_sdfrtp_1", "spare_53_sdfrtp_1", "spare_54_sdfrtp_1",
+    "spare_55_sdfrtp_1", "rebuffer10994", "rebuffer26264",
     "u_config_regs.hysteresis*", "u_config_regs.pending_hysteresis*",
 ]
