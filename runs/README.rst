@@ -22,6 +22,7 @@ N = 8 third route   f5a8c3d   signoff       +0.27   0.00     +0.12  --        0 
 N = 8 SRAM clocks   9278726   signoff       +0.27   0.00     +0.10  --        0    511,352     third_route.rst
 N = 8 NDR on tree   b2daf11+  route         +0.53   0.00     -0.11  --        0    --          closure_layout.rst
 N = 8 data buffers  b2daf11   signoff       +0.22   0.00     +0.15  --        0    504,190     closure_layout.rst
+hysteresis ECO      970833a   signoff       +0.12   0.00     +0.14  --        0    516,898     hysteresis_eco.rst
 ==================  ========  ============  ======  =======  =====  ========  ===  ==========  ===========================
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` and holds

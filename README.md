@@ -46,6 +46,31 @@ derates and extracted parasitics, hold at ff.
 | equivalence | proved | synthesized, stitched and final netlists | `make equiv-synth equiv`, sign-off equiv |
 | power | reported | 155.2 mW (estimate, SRAM typical model) | sign-off power |
 
+## Hysteresis revision
+
+The hysteresis revision adds HYSTERESIS (WATERMARK_CONTROL bits 5:0) and the
+level hold of the specification's section Hysteresis revision. It is made as
+a functional ECO on the base layout of tag `eco-base` (the layout of b2daf11,
+signed off from a clean checkout of f050385): the RTL, model and testbench
+changes are patches in `eco/`, and `make eco-gds` carries the changed
+registers' cones into the routed base database. Figures are from the whole
+sign-off run of the revision built by commit 970833a
+(`runs/hysteresis_eco.rst`).
+
+| target | specification | measured | source |
+|---|---|---|---|
+| setup at ss, func and shift | met | slack +0.124 ns, +0.911 ns | sign-off slack |
+| hold, both modes | met | worst +0.141 ns (ff) | sign-off slack |
+| admission loop in one cycle | met at ss with OCV and uncertainty | +1.197 ns to `occupancy`, +0.563 ns to `level` (base +1.829, +2.021; own timing on sign-off's ss parasitics) | `runs/hysteresis_eco.rst` |
+| cells moved from the base | at most 300 | 2 (1,788 added, 247 removed, 12 resized) | `make eco-count`, sign-off frozen |
+| clock tree and placement of the base | unchanged except the listed cells | no clock buffer moved or added | sign-off frozen |
+| equivalence with the patched RTL | proved | final netlist equivalent | sign-off equiv, `make eco-equiv` |
+| bench, coverage, mutants on the revision | pass | 12 runs, 100% lines and branches, 30 of 30 (18 of 20 in control) | sign-off bench, coverage, mutants |
+| admission trace and latency | every clk edge, at most 6 cycles | 22,962 and 7,837 edges match on RTL, synthesized and final netlists, 6 edges at most | `make eco-scripts` |
+| scan | shift passes | 7,670 bits, clk chains of 1,013 to 1,023 | `make eco-scripts` |
+| clock slew | at most 150 ps | 158 ps at tt on 10 pins of one leaf (open) | sign-off clocks |
+| DRC, LVS, antennas, IR drop | clean, 3% | clean, 2.51% (estimate) | sign-off |
+
 ## What is closed and what is open
 
 Closed: the specification, interface, review and integration documents, the
@@ -55,15 +80,20 @@ testbench with coverage (100% of lines and branches) and mutants (30 of 30,
 `tb/README.rst`), the admission trace and port-to-bank latency check on RTL
 and every netlist, constraints for both modes, the flow from synthesis
 through routing and an antenna ECO to a merged GDS with the outline fixed in
-the settings, the hand-off views (`make handoff`), and the project's own
-scan shift, reset-from-X, clock and floorplan checks, whose planted faults the
-sign-off run's faults check judges.
+the settings, the hand-off views of both revisions (`make handoff`), and the
+project's own scan shift, reset-from-X, clock and floorplan checks, whose
+planted faults the sign-off run's faults check judges.
 
-The base revision is signed off: the whole sign-off run gives SIGNOFF PASS
-and the project's own scripts pass on the same layout, and `signoff/pending`
-is empty. Open: the hysteresis revision (a functional ECO on the base
-layout) is not signed off yet, so the hand-off of both revisions is not
-complete. Review rows R9 and R10 are closed by bench runs.
+The base revision is signed off: `make signoff` from a clean checkout of
+f050385 gives SIGNOFF PASS with the lock, record, faults and die-area goal
+judged, and the project's own scripts pass (`runs/closure_layout.rst`).
+
+Open: the hysteresis revision is not signed off. Its whole sign-off run fails
+on clock slew at tt (158 ps against 150 on ten pins of one clock leaf that
+took several of the new flip-flops) and on the record check, which has no
+record of it yet; both stand in `signoff/pending`. Release 1.0, a
+clean-checkout `make signoff` of both revisions followed by
+`signoff run --release`, has not been made.
 
 ## Building and testing
 
@@ -79,16 +109,20 @@ The test command is
 and continuous integration (`bash .ci/run`) runs it, then the admission
 trace check (`tests/trace/run.sh`), the flow through global placement and
 scan stitching with its own checks (`make ci-flow`), the equivalence checks
-(`make equiv-synth equiv`) and the early sign-off on the placed layout.
+(`make equiv-synth equiv`), the revision's function checks and admission
+trace on its patched copy, and the early sign-off on the placed layout.
 
 `make gds` builds from synthesis through routing and the antenna ECO to a
-merged GDS in `build/`, one stage at a time with a saved database; a stage is redone only
-when the content of its inputs or settings changes. `make signoff` runs the
-sign-off command on the result and then the project's own checks on the
-final netlist (scan shift, reset from X, admission trace, clock report,
-floorplan and scan check). `make handoff` writes the views for chip
-integration (GDS, LEF abstract, netlist, constraints, and Liberty and SPEF at
-ss and ff) to `build/handoff/`; `doc/integration.rst` describes them.
+merged GDS in `build/`, one stage at a time with a saved database; a stage is
+redone only when the content of its inputs or settings changes. `make
+eco-gds` builds the hysteresis revision on that layout in `build/eco/`.
+`make signoff` runs the sign-off command on the base and then the project's
+own checks on its final netlist (scan shift, reset from X, admission trace
+and latency, clock report, floorplan and scan check), and then builds the
+revision and does the same for it (`signoff/concentrator_eco.toml`, `make
+eco-scripts`). `make handoff` writes the views for chip integration (GDS,
+LEF abstract, netlist, constraints, and Liberty and SPEF at ss and ff) of
+both revisions to `build/handoff/`; `doc/integration.rst` describes them.
 
 ## Where things are
 
@@ -102,5 +136,6 @@ ss and ff) to `build/handoff/`; `doc/integration.rst` describes them.
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | layout scripts and settings by stage |
 | `tools/` | synthesis script, tool commands and versions |
+| `eco/` | the hysteresis revision's RTL, model and testbench patches and design description |
 | `signoff/` | sign-off configuration and limits |
 | `runs/` | run table and run records |
