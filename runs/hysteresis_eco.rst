@@ -118,3 +118,21 @@ took the leaf of the nearest base flop of its kind, so one leaf took several
 of them, one 131 um out, and its ten pins went over the limit at tt; only
 the tt items failed. Both misses stand in ``signoff/pending`` with their
 figures.
+
+One attempt at the slew miss was run and is not in the flow: each leaf was
+allowed one new flip-flop at most. The leaves of the right kind near the
+spare flops ran out, so most new flip-flops went to leaves 150 to 260 um
+away, and the miss grew:
+
+============================  =====================  =====================
+figure                        nearest flop's leaf    one new flop a leaf
+============================  =====================  =====================
+clock slew at tt              158.26 ps, 10 pins     197.07 ps, 84 pins
+cells moved                   2                      4
+router calls, nets rerouted   3, 31                  5, 17
+============================  =====================  =====================
+
+The spare flip-flops sit in a fixed strip east of admission_control, and
+every new flip-flop there hangs a branch of 50 to 260 um on some leaf. The
+next step is to place the new flip-flops that need no spare beside a flop of
+their leaf, and to leave a spare unused where its branch would be long.
