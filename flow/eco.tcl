@@ -288,10 +288,11 @@ proc relax {cells start} {
 set start [center [dict get $by_register [lindex $eco_registers 0 0]]]
 relax $new_cells $start
 
-# New flops go into the spare flops first, the nearest pairs first, and a
-# flop in a spare takes the register's name. A gate moves into a spare of
-# its own cell only within ECO_SPARE_REACH, because a spare further away
-# would add wire to the admission loop.
+# A new cell, flop or gate, moves into a spare of its own cell only within
+# ECO_SPARE_REACH, the nearest pairs first, and a flop in a spare takes the
+# register's name. A spare further away would add wire to the admission loop,
+# and a spare flop far from every clock leaf of its kind hung a long branch on
+# one: ten clock pins went over the 150 ps slew limit at tt.
 set reach [dbu $::env(ECO_SPARE_REACH)]
 set pairs {}
 foreach inst $new_cells {
@@ -301,7 +302,7 @@ foreach inst $new_cells {
     foreach spare [dict get $free_spares $master] {
         lassign [center $spare] spare_x spare_y
         set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-        if {$distance <= $reach || [regexp {__s?e?df} $master]} {
+        if {$distance <= $reach} {
             lappend pairs [list $distance $inst $spare]
         }
     }
@@ -411,6 +412,11 @@ foreach entry $new_flops {
     }
     set anchor [lindex $best 0]
     dict set used_anchors $anchor 1
+    # A new flop in no spare is put beside its anchor, so that its clock
+    # branch stays short; the data wires take the distance instead.
+    if {[lsearch -exact $new_cells $inst] >= 0} {
+        $inst setLocation {*}[$anchor getLocation]
+    }
     foreach pin {CLK RESET_B SET_B SCE} {
         set from [$anchor findITerm $pin]
         set to [$inst findITerm $pin]

@@ -226,8 +226,6 @@ except = [
     "remap35334", "remap35508", "remap35595", "remap35642", "remap35643", "remap35703",
     "remap35704", "remap35966", "remap36170", "remap36234", "remap36235", "remap36325",
     "remap36326", "remap36366", "remap36398", "remap36399", "remap36424", "remap36425",
-    "remap36454", "remap36455", "remap36469", "remap36470", "remap36495", "spare_48_sdfrtp_1",
-    "spare_49_sdfrtp_1", "spare_50_sdfrtp_1", "spare_51_sdfrtp_1", "spare_52_sdfrtp_1", "spare_53_sdfrtp_1", "spare_54_sdfrtp_1",
-    "spare_55_sdfrtp_1", "rebuffer10994", "rebuffer26264",
+    "remap36454", "remap36455", "remap36469", "remap36470", "remap36495", "rebuffer9455",
     "u_config_regs.hysteresis*", "u_config_regs.pending_hysteresis*",
 ]
