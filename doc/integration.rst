@@ -110,8 +110,8 @@ wires, so its views give slightly later arrivals:
 =====  ==================  ==================
 clock  ss, 1.60 V, 100 C   ff, 1.95 V, -40 C
 =====  ==================  ==================
-clk    5.39 to 6.05        1.99 to 2.17
-pclk   1.75 to 2.03        0.63 to 0.75
+clk    5.35 to 5.96        1.97 to 2.13
+pclk   1.75 to 2.02        0.63 to 0.75
 =====  ==================  ==================
 
 The chip's clock tree balances its other clk sinks against the figures of
@@ -137,6 +137,7 @@ Eight scan chains shift at 20 MHz with ``scan_en`` and ``scan_mode`` high.
 Chains 0 to 6 hold the clk flip-flops (1,013 to 1,014 each in the base) and
 shift on ``clk``. Chain 7 holds the pclk flip-flops (53) and shifts on
 ``pclk``. Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. The
-hysteresis revision puts its twelve new flip-flops into the clk chains near
-them, so its chains 0 to 6 hold 1,013 to 1,023 flip-flops; the test program
-takes the chain lengths of the revision that the chip carries.
+hysteresis revision puts its twelve new flip-flops into the clk chains next
+to the flip-flops whose clock leaf they share, so its chains 0 to 6 hold
+1,013 to 1,019 flip-flops. The test program takes the chain lengths of the
+revision that the chip carries.
