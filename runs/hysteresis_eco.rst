@@ -6,8 +6,9 @@ The hysteresis revision is built on the base layout tagged ``eco-base``
 change is ``eco/rtl.patch``; ``make eco-gds`` synthesizes the patched copy
 with the base's own script, carries the changed registers' cones into the
 routed base database, routes them incrementally, runs the antenna rounds and
-merges the GDS. The figures below are from the run of bffac10 (flow) and
-970833a (sign-off configuration and bench).
+merges the GDS. The first sections give the run of bffac10 (flow) and
+970833a (sign-off configuration and bench), whose sign-off failed on clock
+slew; the last section gives the fix (a2cc5cb) and its sign-off.
 
 What the ECO changed
 --------------------
@@ -136,3 +137,48 @@ The spare flip-flops sit in a fixed strip east of admission_control, and
 every new flip-flop there hangs a branch of 50 to 260 um on some leaf. The
 next step is to place the new flip-flops that need no spare beside a flop of
 their leaf, and to leave a spare unused where its branch would be long.
+
+The fix
+-------
+
+A new flip-flop now takes a spare only within ``ECO_SPARE_REACH`` (100 um),
+like the gates, and one in no spare is put beside the base flip-flop whose
+clock leaf, reset and chain it joins. None of the spares was near enough, so
+all twelve are new cells, each a few microns from a flop of its leaf. Their
+data wires are longer instead: the loop lost 0.27 ns on ``level``.
+
+=================================  ====================  ====================
+figure                             970833a               a2cc5cb
+=================================  ====================  ====================
+clock slew at tt                   158.26 ps, 10 pins    115.5 ps, none over
+setup slack at ss (func)           +0.124 ns             +0.181 ns
+hold slack at ff                   +0.141 ns             +0.154 ns
+loop to ``occupancy`` (sign-off    +1.197 ns             +1.501 ns
+parasitics)
+loop to ``level``                  +0.563 ns             +0.291 ns
+cells added, removed, resized      1,771, 247, 12        1,518, 239, 4
+cells moved (limit 300)            2                     1
+spares used                        8 flip-flops          none
+clk chains                         1,013 to 1,023        1,013 to 1,019
+=================================  ====================  ====================
+
+The whole sign-off run with ``--record`` on the layout of a2cc5cb passed
+every check but two, and those two failed only because the pending rows
+of the earlier misses no longer had anything under them:
+
+.. code-block:: text
+
+   FAIL  clocks       16 of 17 items passed
+         fail pending/slew/*/tt_025C_1v80: nothing fails under the pending row ...: remove the row
+   FAIL  record       0 of 1 items passed
+         fail pending/*: nothing fails under the pending row concentrator_eco:record: remove the row
+         note: 14 figures were written to runs/signoff.csv, not compared
+   figures: setup_slack_ns=0.18148 hold_slack_ns=0.15391 power_mw=155.73 die_area_um2=5.7235e+06 ...
+
+The rows were removed (da8a8a4). The project's own checks passed on this
+layout (``make eco-scripts``): scan shift of 7,670 bits, reset from X, the
+trace and latency check on RTL, synthesized and final netlists (33,936 words
+within 6 edges), the cell count, and equivalence of the final netlist with
+the patched RTL. The loop closes with +0.291 ns to ``level`` on the sign-off
+run's ss parasitics (+0.029 ns on the flow's own max-RC extraction, which
+reads more).

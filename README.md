@@ -54,21 +54,23 @@ a functional ECO on the base layout of tag `eco-base` (the layout of b2daf11,
 signed off from a clean checkout of f050385): the RTL, model and testbench
 changes are patches in `eco/`, and `make eco-gds` carries the changed
 registers' cones into the routed base database. Figures are from the whole
-sign-off run of the revision built by commit 970833a
-(`runs/hysteresis_eco.rst`).
+sign-off run with `--record` of the revision built by commit a2cc5cb
+(`runs/hysteresis_eco.rst`), in which every check passed except two that
+failed only on pending rows with nothing left under them (removed in
+da8a8a4).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup at ss, func and shift | met | slack +0.124 ns, +0.911 ns | sign-off slack |
-| hold, both modes | met | worst +0.141 ns (ff) | sign-off slack |
-| admission loop in one cycle | met at ss with OCV and uncertainty | +1.197 ns to `occupancy`, +0.563 ns to `level` (base +1.829, +2.021; own timing on sign-off's ss parasitics) | `runs/hysteresis_eco.rst` |
-| cells moved from the base | at most 300 | 2 (1,788 added, 247 removed, 12 resized) | `make eco-count`, sign-off frozen |
+| setup at ss, func and shift | met | slack +0.181 ns, +0.918 ns | sign-off slack |
+| hold, both modes | met | worst +0.154 ns (ff) | sign-off slack |
+| admission loop in one cycle | met at ss with OCV and uncertainty | +1.501 ns to `occupancy`, +0.291 ns to `level` (base +1.829, +2.021; own timing on sign-off's ss parasitics) | `runs/hysteresis_eco.rst` |
+| cells moved from the base | at most 300 | 1 (1,525 added, 239 removed, 4 resized) | `make eco-count`, sign-off frozen |
 | clock tree and placement of the base | unchanged except the listed cells | no clock buffer moved or added | sign-off frozen |
+| clock slew | at most 150 ps | 115.5 ps | sign-off clocks |
 | equivalence with the patched RTL | proved | final netlist equivalent | sign-off equiv, `make eco-equiv` |
 | bench, coverage, mutants on the revision | pass | 12 runs, 100% lines and branches, 30 of 30 (18 of 20 in control) | sign-off bench, coverage, mutants |
 | admission trace and latency | every clk edge, at most 6 cycles | 22,962 and 7,837 edges match on RTL, synthesized and final netlists, 6 edges at most | `make eco-scripts` |
-| scan | shift passes | 7,670 bits, clk chains of 1,013 to 1,023 | `make eco-scripts` |
-| clock slew | at most 150 ps | 158 ps at tt on 10 pins of one leaf (open) | sign-off clocks |
+| scan | shift passes | 7,670 bits, clk chains of 1,013 to 1,019 | `make eco-scripts` |
 | DRC, LVS, antennas, IR drop | clean, 3% | clean, 2.51% (estimate) | sign-off |
 
 ## What is closed and what is open
@@ -88,12 +90,11 @@ The base revision is signed off: `make signoff` from a clean checkout of
 f050385 gives SIGNOFF PASS with the lock, record, faults and die-area goal
 judged, and the project's own scripts pass (`runs/closure_layout.rst`).
 
-Open: the hysteresis revision is not signed off. Its whole sign-off run fails
-on clock slew at tt (158 ps against 150 on ten pins of one clock leaf that
-took several of the new flip-flops) and on the record check, which has no
-record of it yet; both stand in `signoff/pending`. Release 1.0, a
-clean-checkout `make signoff` of both revisions followed by
-`signoff run --release`, has not been made.
+Open: the hysteresis revision's last whole sign-off run (a2cc5cb) passed
+every check but the two that named pending rows with nothing left under them;
+the rows are removed, and the revision counts as signed off only once a whole
+run without them gives SIGNOFF PASS. Release 1.0, a clean-checkout `make signoff` of both
+revisions followed by `signoff run --release`, has not been made.
 
 ## Building and testing
 
