@@ -182,3 +182,17 @@ within 6 edges), the cell count, and equivalence of the final netlist with
 the patched RTL. The loop closes with +0.291 ns to ``level`` on the sign-off
 run's ss parasitics (+0.029 ns on the flow's own max-RC extraction, which
 reads more).
+
+A whole run without the removed rows (da8a8a4), comparing with the record:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        2 of 2 items passed
+   PASS  faults       4 of 4 items passed
+   PASS  record       16 of 16 items passed
+   figures: bench_link_busy_permille=1000 synth_cells=26792 die_area_um2=5.7235e+06 core_area_um2=5.5962e+06 cell_area_um2=5.1437e+05 wire_length_um=5.9512e+06 power_mw=155.73 period_ns=12.475 setup_slack_ns=0.18148 hold_slack_ns=0.15391 timed_endpoints=35948 exceptions=8 excepted_endpoints=5900 max_delays_ns=62.475
+   SIGNOFF PASS concentrator_eco: 32 passed; not applicable: rebuilt, levels

@@ -55,9 +55,8 @@ signed off from a clean checkout of f050385): the RTL, model and testbench
 changes are patches in `eco/`, and `make eco-gds` carries the changed
 registers' cones into the routed base database. Figures are from the whole
 sign-off run with `--record` of the revision built by commit a2cc5cb
-(`runs/hysteresis_eco.rst`), in which every check passed except two that
-failed only on pending rows with nothing left under them (removed in
-da8a8a4).
+(`runs/hysteresis_eco.rst`); the whole run that followed at da8a8a4, with
+the record compared, gave SIGNOFF PASS with the same figures.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -90,11 +89,13 @@ The base revision is signed off: `make signoff` from a clean checkout of
 f050385 gives SIGNOFF PASS with the lock, record, faults and die-area goal
 judged, and the project's own scripts pass (`runs/closure_layout.rst`).
 
-Open: the hysteresis revision's last whole sign-off run (a2cc5cb) passed
-every check but the two that named pending rows with nothing left under them;
-the rows are removed, and the revision counts as signed off only once a whole
-run without them gives SIGNOFF PASS. Release 1.0, a clean-checkout `make signoff` of both
-revisions followed by `signoff run --release`, has not been made.
+The hysteresis revision is signed off on the layout of a2cc5cb: its whole
+sign-off run after da8a8a4 gives SIGNOFF PASS with the lock, record, frozen,
+faults and die-area goal judged, and its own scripts pass
+(`runs/hysteresis_eco.rst`). `signoff/pending` is empty.
+
+Open: release 1.0, a clean-checkout `make signoff` of both revisions in one
+run followed by `signoff run --release` on both, has not been made.
 
 ## Building and testing
 
