@@ -264,6 +264,7 @@ signoff: $(RUN)/final.gds $(FINAL_NETLIST)
 	$(MAKE) --no-print-directory eco-gds eco-netlist || status=1; \
 	signoff run signoff/$(DESIGN_TOP)_eco.toml --out $(SIGNOFF_OUT)_eco || status=1; \
 	$(MAKE) --no-print-directory eco-scripts || status=1; \
+	$(MAKE) --no-print-directory eco-timing-signoff || status=1; \
 	exit $$status
 
 signoff-scripts: $(FINAL_NETLIST)

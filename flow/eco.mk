@@ -13,7 +13,7 @@ ECO_BASE := $(RUN)/$(FINAL_STAGE)
 ECO_FINAL := $(ECO_RUN)/antenna_eco
 ECO_NETLIST := $(ECO_RUN)/final.v
 
-.PHONY: eco-src eco-synth eco eco-antenna eco-gds eco-netlist eco-count eco-timing eco-equiv eco-scan-sim eco-xcheck eco-signoff
+.PHONY: eco-src eco-synth eco eco-antenna eco-gds eco-netlist eco-count eco-timing eco-timing-signoff eco-equiv eco-scan-sim eco-xcheck eco-signoff
 
 eco-src: $(ECO_SRC)/patched
 eco-synth: $(ECO_SYNTH)
@@ -108,7 +108,20 @@ eco-timing: $(ECO_FINAL).odb
 	@for layout in $(ECO_BASE) $(ECO_FINAL); do \
 	  STAGE=eco_timing STAGE_INPUT=$$layout.odb TIMING_SPEF=$$layout.max.spef REPORTS=$(ECO_REPORTS) \
 	    $(PNR_RUN) flow/eco_timing.tcl 2>&1 | tee $(ECO_LOGS)/eco_timing.log > /dev/null; \
-	  grep "^admission loop" $(ECO_LOGS)/eco_timing.log | sed "s|^|$$layout: |" || { echo "no loop slack, see $(ECO_LOGS)/eco_timing.log"; exit 1; }; \
+	  grep -q "^admission loop" $(ECO_LOGS)/eco_timing.log || { echo "no loop slack, see $(ECO_LOGS)/eco_timing.log"; exit 1; }; \
+	  grep "^admission loop" $(ECO_LOGS)/eco_timing.log | sed "s|^|$$layout: |"; \
+	done
+
+# the same loop slack on the ss parasitics that the last whole sign-off run of
+# each revision extracted; reads only, and fails where a run's parasitics are missing
+eco-timing-signoff:
+	@for pair in "$(ECO_BASE) $(SIGNOFF_OUT)" "$(ECO_FINAL) $(SIGNOFF_OUT)_eco"; do \
+	  set -- $$pair; spef=$$2/parasitics/ss_100C_1v60.spef; \
+	  test -f $$spef || { echo "no sign-off parasitics $$spef"; exit 1; }; \
+	  STAGE=eco_timing STAGE_INPUT=$$1.odb TIMING_SPEF=$$spef REPORTS=$(ECO_REPORTS) \
+	    $(PNR_RUN) flow/eco_timing.tcl 2>&1 | tee $(ECO_LOGS)/eco_timing_signoff.log > /dev/null; \
+	  grep -q "^admission loop" $(ECO_LOGS)/eco_timing_signoff.log || { echo "no loop slack, see $(ECO_LOGS)/eco_timing_signoff.log"; exit 1; }; \
+	  grep "^admission loop" $(ECO_LOGS)/eco_timing_signoff.log | sed "s|^|$$1 on $$spef: |"; \
 	done
 
 # the final netlist against the revised RTL, with scan_en held low
