@@ -93,8 +93,9 @@ chip delivers them as plain clock inputs. The port budgets of the interface
 document count from the mean arrival of the clock at the block's port
 registers, and the timing views give the insertion delay of each tree. The
 clk tree runs the length of the block, so its insertion delay is long. The
-views of the base layout (the layout that commit b2daf11 builds) give (ns,
-from the clock pin with a sharp edge):
+clock tree path arcs of release 1.0's views (commit 47231de, whose base
+layout is the one that b2daf11 builds) give, for the base (ns, from the
+clock pin with a sharp edge):
 
 =====  ==================  ==================
 clock  ss, 1.60 V, 100 C   ff, 1.95 V, -40 C
@@ -105,7 +106,8 @@ pclk   1.75 to 2.00        0.63 to 0.74
 
 The hysteresis revision keeps every clock buffer in place. Its twelve new
 flip-flops hang on existing leaf nets, and its routing changes some leaf
-wires, so its views give slightly later arrivals:
+wires, so its views (release 1.0, the layout that a2cc5cb builds) give
+slightly later arrivals:
 
 =====  ==================  ==================
 clock  ss, 1.60 V, 100 C   ff, 1.95 V, -40 C

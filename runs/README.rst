@@ -24,6 +24,8 @@ N = 8 NDR on tree   b2daf11+  route         +0.53   0.00     -0.11  --        0 
 N = 8 data buffers  b2daf11   signoff       +0.22   0.00     +0.15  --        0    504,190     closure_layout.rst
 hysteresis ECO      970833a   signoff       +0.12   0.00     +0.14  --        0    516,898     hysteresis_eco.rst
 ECO, leaf flops     a2cc5cb   signoff       +0.18   0.00     +0.15  --        0    514,370     hysteresis_eco.rst
+release 1.0 base    47231de   release       +0.22   0.00     +0.15  --        0    504,190     release_1.0.rst
+release 1.0 ECO     47231de   release       +0.18   0.00     +0.15  --        0    514,370     release_1.0.rst
 ==================  ========  ============  ======  =======  =====  ========  ===  ==========  ===========================
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` and holds
