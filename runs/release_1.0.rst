@@ -165,4 +165,5 @@ sign-off:
   resets are timed by their maximum delay alone.
 - The router's checker skips some LEF58_ENCLOSURE rules of the LEF.
 - The project's build is over 3 GB, so the faults check's copies lacked
-  101 built files of over 1 MB; all four planted faults were still caught.
+  101 (base) and 100 (revision) built files of over 1 MB; all four planted
+  faults were still caught in each run.
