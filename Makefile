@@ -322,3 +322,4 @@ $(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(RUN)/$(FINAL_STAGE).odb flow/handoff.tcl c
 	  $(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff_$*.log > /dev/null
 	@grep -q "^wrote $@" $(LOGS)/handoff_$*.log || { echo "no $* view, see $(LOGS)/handoff_$*.log"; rm -f $@; exit 1; }
 include flow/eco.mk
+include flow/metal.mk

@@ -146,7 +146,8 @@ is going out                    word have been sent, and goes in the next
                                 slot; a CRC word always comes before the
                                 marker
 ``fc_orbit`` while a marker     no second marker; the pending marker carries
-is pending                      the later orbit count
+is pending                      the later orbit count, and in the marker
+                                revisions the later occupancy snapshot
 ``fc_orbit`` while an apply is  each ``fc_orbit`` has its apply edge by the
 armed                           same rule, the first crossing start at least
                                 two edges after it; two orbits may share one
@@ -182,3 +183,13 @@ specification, section Link formatter. A receiver finds packets by their
 header word, which gives the cell count, and checks the CRC word that follows
 the last cell. Idle words (all zeros) may appear between packets and inside a
 packet, and are skipped.
+
+Orbit marker. Bits 15:0 carry the orbit count. In release 1.1 and in the
+base layers of release 1.2 bits 28:16 are zero. In the layouts that release
+1.2 ships (the marker revisions), bits 28:16 carry the 13-bit FIFO occupancy
+(0 to 4,096) that was loaded at the edge at which the marker's count rose,
+two edges after the edge that sampled ``fc_orbit``: the occupancy after the
+edge between them (Concentrator specification, section Occupancy in the
+orbit marker). A full FIFO sets bit 28 alone; the type field stays 3'b100.
+Markers stay outside the CRC, so a receiver that ignores bits 28:16 is
+unaffected.

@@ -265,7 +265,9 @@ type     word        contents
 3'b001   header      as above
 3'b010   cell        as above
 3'b011   CRC         bits 15:0 the packet's CRC-16, bits 28:16 zero
-3'b100   orbit       bits 15:0 the orbit count, bits 28:16 zero
+3'b100   orbit       bits 15:0 the orbit count, bits 28:16 zero in the base
+                     layers and the occupancy snapshot in the marker
+                     revisions (section Occupancy in the orbit marker)
 =======  ==========  ==========================================================
 
 Fetch. Let R be the read pointer, C(n) the committed words in cycle n, and S(n)
@@ -303,7 +305,9 @@ e+2, so the earliest frame that can carry it is the one that edge e+3 puts out.
 The orbit count counts ``fc_orbit`` samples since reset, modulo 65536. It rises
 at edge e+2, and a marker carries the count as it stands in the cycle before
 the marker is sent. A second ``fc_orbit`` while a marker is still pending does
-not add a marker; the one marker carries the later count.
+not add a marker; the one marker carries the later count. In the marker
+revisions the marker also carries, in bits 28:16, the occupancy O(e+1) that
+was loaded at the edge at which its count rose.
 
 Read latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -639,3 +643,51 @@ counts the watermarks that the occupancy exceeds, while the revision holds
 it, because WM_L is not below itself. WM_L is always the register of level
 L, so with watermarks written out of order the hold follows that register
 and not the L-th smallest watermark.
+
+Occupancy in the orbit marker
+-----------------------------
+
+Release 1.2 ships both revisions with one function change, made in metal
+only on each revision's routed layout (the marker revisions). The orbit
+marker's bits 28:16, zero until then, carry the FIFO occupancy, so that the
+back end's emulator, which replays the occupancy every cycle, gets one
+checkpoint per orbit against the concentrator's own figure.
+
+Let ``fc_orbit`` be sampled at edge e. The orbit count rises at edge e+2, and
+at that same edge a 13-bit snapshot register in link_formatter,
+``orbit_occupancy``, loads O(e+1), the value of the occupancy register after
+edge e+1 (section Occupancy and level). A marker carries the count and the
+snapshot as they stand in the cycle before it is sent, so the count k always
+comes with the occupancy of the orbit sample that made it k. Bit 28 is the
+snapshot's top bit and bits 31:29 keep the type 3'b100 whatever the
+occupancy. Markers stay outside the CRC, and a receiver that ignores bits
+28:16 reads the same packets, counts and parities as before.
+
+=====================================  ======================================
+case                                   marker
+=====================================  ======================================
+a second ``fc_orbit`` while a marker   one marker, with the later count and
+is pending                             the later snapshot, both of the later
+                                       sample
+``fc_orbit`` whose count rises at the  the marker sent carries the old count
+edge that sends a marker               and the old snapshot; a new marker is
+                                       left pending with the new pair
+``fc_orbit`` in the first cycles       ``rst_n`` clears the snapshot with the
+after ``rst_n`` releases               count, and a sample ignored under
+                                       reset loads nothing; the first sample
+                                       taken loads O(e+1) as above, which is
+                                       0 until a crossing has been admitted
+empty FIFO                             bits 28:16 zero, the word of the base
+                                       layers
+full FIFO (4,096 words)                13'h1000: bit 28 set, bits 27:16 zero,
+                                       type field unchanged
+``fc_orbit`` while a packet goes out   the marker waits for the packet's CRC
+                                       word and keeps the snapshot of its
+                                       sample, not the occupancy of the cycle
+                                       in which it is sent
+=====================================  ======================================
+
+The RTL, model and bench of the change stand as patches beside those of the
+hysteresis revision (section Hysteresis revision). The base marker revision
+applies the marker patch to the base sources; the hysteresis marker revision
+applies the hysteresis patch first and the marker patch on top of it.

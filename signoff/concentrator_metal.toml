@@ -1,0 +1,183 @@
+include = "signoff/concentrator.limits.toml"
+design = "eco/metal_design.json"
+
+# The orbit marker's occupancy, made in metal only on the routed base-layer
+# layout of its revision. The synthesized netlist is that of the marker RTL,
+# so equiv proves the final netlist against it. The ports, modes, scan, grid
+# and crossings are those of its revision.
+[files]
+synth = "build/metal/concentrator/synth.v"
+def = "build/metal/concentrator/final.def"
+gds = "build/metal/concentrator/final.gds"
+
+# run-time copy with antenna gate areas on the inputs
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# port environment, set on every port by the SDC
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# scan ports, in both modes
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# functional ports keep their budgets in shift mode
+[[timing.port]]
+name = "dig_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "fc_*"
+modes = ["shift"]
+input_ns = [0.0, 6.2]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 40.0]
+output_ns = [0.0, 40.0]
+
+[[timing.port]]
+name = "link_*"
+modes = ["shift"]
+output_ns = [0.0, 5.6]
+
+# The SRAM's address and mask pins carry a 0.04 ns slew limit that no kit
+# buffer meets at ss; the SDC's design-wide 0.75 ns limit holds them instead.
+[[timing.macro_pin]]
+name = ["g_lane[*].u_lane.u_sram.u_macro/addr0[*]", "g_lane[*].u_lane.u_sram.u_macro/addr1[*]", "g_lane[*].u_lane.u_sram.u_macro/wmask0[*]"]
+reason = "the SRAM Liberty limits address and mask slew to 0.04 ns, below what a kit buffer gives at ss"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the chains exist only in the layout"
+
+# A chip's grid joins the block at both ends of every met5 strap, on the west
+# and east edges (x and y in um).
+[power]
+sources.VPWR = [
+    ["met5", 1.0, 52.55], ["met5", 1.0, 107.75], ["met5", 1.0, 162.95], ["met5", 1.0, 218.15],
+    ["met5", 1.0, 273.35], ["met5", 1.0, 328.55], ["met5", 1.0, 383.75], ["met5", 1.0, 438.95],
+    ["met5", 1.0, 494.15], ["met5", 1.0, 549.35], ["met5", 1.0, 604.55], ["met5", 1.0, 659.75],
+    ["met5", 1.0, 714.95], ["met5", 1.0, 770.15], ["met5", 1.0, 788.67], ["met5", 1.0, 825.35],
+    ["met5", 1.0, 880.55], ["met5", 1.0, 935.75], ["met5", 1.0, 990.95], ["met5", 1.0, 1046.15],
+    ["met5", 1.0, 1101.35], ["met5", 1.0, 1156.55],
+    ["met5", 4749.0, 52.55], ["met5", 4749.0, 107.75], ["met5", 4749.0, 162.95], ["met5", 4749.0, 218.15],
+    ["met5", 4749.0, 273.35], ["met5", 4749.0, 328.55], ["met5", 4749.0, 383.75], ["met5", 4749.0, 438.95],
+    ["met5", 4749.0, 494.15], ["met5", 4749.0, 549.35], ["met5", 4749.0, 604.55], ["met5", 4749.0, 659.75],
+    ["met5", 4749.0, 714.95], ["met5", 4749.0, 770.15], ["met5", 4749.0, 788.67], ["met5", 4749.0, 825.35],
+    ["met5", 4749.0, 880.55], ["met5", 4749.0, 935.75], ["met5", 4749.0, 990.95], ["met5", 4749.0, 1046.15],
+    ["met5", 4749.0, 1101.35], ["met5", 4749.0, 1156.55],
+]
+sources.VGND = [
+    ["met5", 1.0, 24.95], ["met5", 1.0, 80.15], ["met5", 1.0, 113.43], ["met5", 1.0, 135.35],
+    ["met5", 1.0, 190.55], ["met5", 1.0, 245.75], ["met5", 1.0, 300.95], ["met5", 1.0, 356.15],
+    ["met5", 1.0, 411.35], ["met5", 1.0, 466.55], ["met5", 1.0, 521.75], ["met5", 1.0, 576.95],
+    ["met5", 1.0, 632.15], ["met5", 1.0, 687.35], ["met5", 1.0, 742.55], ["met5", 1.0, 797.75],
+    ["met5", 1.0, 852.95], ["met5", 1.0, 908.15], ["met5", 1.0, 963.35], ["met5", 1.0, 1018.55],
+    ["met5", 1.0, 1073.75], ["met5", 1.0, 1128.95], ["met5", 1.0, 1184.15],
+    ["met5", 4749.0, 24.95], ["met5", 4749.0, 80.15], ["met5", 4749.0, 113.43], ["met5", 4749.0, 135.35],
+    ["met5", 4749.0, 190.55], ["met5", 4749.0, 245.75], ["met5", 4749.0, 300.95], ["met5", 4749.0, 356.15],
+    ["met5", 4749.0, 411.35], ["met5", 4749.0, 466.55], ["met5", 4749.0, 521.75], ["met5", 4749.0, 576.95],
+    ["met5", 4749.0, 632.15], ["met5", 4749.0, 687.35], ["met5", 4749.0, 742.55], ["met5", 4749.0, 797.75],
+    ["met5", 4749.0, 852.95], ["met5", 4749.0, 908.15], ["met5", 4749.0, 963.35], ["met5", 4749.0, 1018.55],
+    ["met5", 4749.0, 1073.75], ["met5", 4749.0, 1128.95], ["met5", 4749.0, 1184.15],
+]
+
+# APB handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.req"]
+reason = "request level from pclk into clk through u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.ack", "u_apb_bridge.ready"]
+reason = "acknowledge and clk-side ready levels from clk into pclk through u_ack_sync and u_ready_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_write", "u_apb_bridge.held_addr", "u_apb_bridge.held_wdata"]
+reason = "held by the four-phase handshake and captured in clk only while the synchronized request is high and no access runs"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.access_rdata", "u_apb_bridge.access_error"]
+reason = "captured in clk before the acknowledge rises and held until it falls; the pclk side takes them only on the synchronized acknowledge"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its own reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "scan_mode bypasses both reset synchronizers in shift, and the tester holds the resets inactive while it shifts"
+
+# APB bits beyond the register map
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[16]", "apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "no register in the map is wider than 16 bits, so these read data bits are always 0, as the interface document states"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable field in the register map reaches above bit 12, so these write data bits are ignored, as the interface document states"
+
+# The project's own checks, each shown to catch a planted fault
+[[fault]]
+name = "drain_early"
+patch = "tests/faults/drain_early.patch"
+command = "tests/trace/run.sh --out build/fault_trace"
+says = "TRACE FAIL"
+
+[[fault]]
+name = "scan_gate_blocked"
+build = "tests/faults/plant.sh scan_gate build/concentrator/final.v build/concentrator/final.v"
+command = "tests/scan/run.sh build/concentrator/final.v --out build/fault_scan"
+says = "SCAN FAIL"
+needs = ["build/concentrator/final.v"]
+
+[[fault]]
+name = "count_without_reset"
+build = "tests/faults/plant.sh count_reset build/concentrator/final.v build/concentrator/final.v"
+command = "tests/xcheck/run.sh build/concentrator/final.v --out build/fault_xcheck"
+says = "XCHECK FAIL"
+needs = ["build/concentrator/final.v"]
+
+[[fault]]
+name = "write_stage"
+patch = "tests/faults/write_stage.patch"
+command = "tests/trace/run.sh --out build/fault_latency"
+says = "TRACE FAIL: latency"
+
+# The metal-only change keeps every cell of the base layers in its place,
+# fill included, the pins, the outline and the clock tree, and leaves met5
+# and via4 as they were.
+[frozen]
+start = "build/concentrator/antenna_eco.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["met5", "via4"]
+reason = "the marker change rewires spare cells on met1 to met4 and their vias only"
