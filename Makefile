@@ -69,7 +69,7 @@ $(SC_LEF): $(SC_KIT_LEF) flow/cell_lef.py
 	$(PYTHON_EXE) flow/cell_lef.py $(SC_KIT_LEF) $(SC_GDS) $@
 
 KIT_COPIES := $(SRAM_LIB) $(SRAM_LEF) $(SC_LEF)
-FLOW_COMMON := flow/common.tcl $(SDC_FILES) $(KIT_COPIES)
+FLOW_COMMON := flow/common.tcl flow/spares.tcl $(SDC_FILES) $(KIT_COPIES)
 
 # synthesis
 $(SUMS)/synth.sum: $(KIT_COPIES) FORCE
@@ -253,6 +253,8 @@ endef
 sim-faults:
 	@mkdir -p $(BUILD)/sim_faults/scan $(BUILD)/sim_faults/xcheck $(BUILD)/sim_faults/trace $(BUILD)/sim_faults/latency
 	$(call expect_caught,tests/scan/run.sh $(SIM_NETLIST) --fault --out $(BUILD)/sim_faults/scan,$(BUILD)/sim_faults/scan,^SCAN FAIL: [0-9]* of [0-9]* bits wrong,clock gate blocked in shift)
+	@mkdir -p $(BUILD)/sim_faults/spare_gate
+	$(call expect_caught,tests/scan/run.sh $(SIM_NETLIST) --fault-spare --out $(BUILD)/sim_faults/spare_gate,$(BUILD)/sim_faults/spare_gate,^SCAN FAIL: [0-9]* of [0-9]* bits wrong,spare module clock gate blocked in shift)
 	$(call expect_caught,tests/xcheck/run.sh $(SIM_NETLIST) --fault --out $(BUILD)/sim_faults/xcheck,$(BUILD)/sim_faults/xcheck,^XCHECK FAIL: [1-9][0-9]* unknown,buffer count without reset)
 	$(call expect_caught,tests/trace/run.sh --netlist $(SIM_NETLIST) --fault --out $(BUILD)/sim_faults/trace,$(BUILD)/sim_faults/trace,^TRACE FAIL: [1-9][0-9]* mismatching edges,occupancy bit stuck low)
 	$(call expect_caught,tests/trace/run.sh --design $(DESIGN_JSON) --fault-latency --out $(BUILD)/sim_faults/latency,$(BUILD)/sim_faults/latency,^TRACE FAIL: latency [0-9]* edges above 6,extra write stage in the RTL)
@@ -293,7 +295,7 @@ signoff-scripts: $(FINAL_NETLIST)
 	@status=0; \
 	for target in "scan-sim NETLIST=$(FINAL_NETLIST)" "xcheck NETLIST=$(FINAL_NETLIST)" trace-synth \
 	              "trace-netlist NETLIST=$(FINAL_NETLIST)" "clocks CLOCK_STAGE=$(FINAL_STAGE)" \
-	              "check CHECK_STAGE=$(FINAL_STAGE)" sim-faults; do \
+	              "check CHECK_STAGE=$(FINAL_STAGE)" sim-faults spare-report; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff script failed: $$target"; status=1; }; \
 	done; \
 	exit $$status

@@ -278,7 +278,7 @@ if {[llength $clk_lengths] == $::env(SCAN_CLK_CHAINS)} {
 }
 set unchained 0
 foreach inst [$block getInsts] {
-    if {![regexp {__se?df} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    if {![regexp {__se?df} [[$inst getMaster] getName]]} continue
     if {![dict exists $chained [$inst getName]]} {
         incr unchained
     }

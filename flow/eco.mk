@@ -168,7 +168,8 @@ eco-trace: $(ECO_SYNTH) $(ECO_NETLIST)
 # the project's own checks on the revision, every one run even after a failure
 eco-scripts: $(ECO_NETLIST)
 	@status=0; \
-	for target in eco-scan-sim eco-xcheck eco-trace eco-count eco-timing eco-equiv eco-check route-overflow; do \
+	for target in eco-scan-sim eco-xcheck eco-trace eco-count eco-timing eco-equiv eco-check route-overflow \
+	              "spare-report SPARE_REPORT_DEF=$(ECO_FINAL).def REPORTS=$(ECO_REPORTS)"; do \
 	  $(MAKE) --no-print-directory $$target || { echo "eco script failed: $$target"; status=1; }; \
 	done; \
 	exit $$status

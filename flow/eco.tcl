@@ -57,8 +57,8 @@ set free_spares {}
 foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
     set master [[$inst getMaster] getName]
-    if {[string match spare_* $name]} {
-        if {$master ne "sky130_fd_sc_hd__conb_1"} {
+    if {[regexp {^spare_([a-z0-9]+)_} $name -> cluster]} {
+        if {$cluster in $::env(ECO_SPARE_CLUSTERS) && $master ne "sky130_fd_sc_hd__conb_1"} {
             dict lappend free_spares $master $inst
         }
     } elseif {[regexp {^sky130_fd_sc_hd__s?e?df} $master]} {
@@ -309,22 +309,43 @@ foreach inst $new_cells {
 }
 set used_spares {}
 set taken {}
+set chained_spares {}
 foreach pair [lsort -integer -index 0 $pairs] {
     lassign $pair distance inst spare
     if {[dict exists $taken $inst] || [dict exists $taken $spare]} continue
     dict set taken $inst 1
     dict set taken $spare 1
     $spare setDoNotTouch 0
+    # A spare flop keeps its clock, scan enable and place in its chain: its
+    # next flop's scan input moves onto the register's output net.
+    set flop [regexp {__s?e?df} [[$spare getMaster] getName]]
+    set kept {}
+    if {$flop} {
+        set kept {CLK SCE SCD}
+        set chain_net [[$spare findITerm Q] getNet]
+        set q_net [[$inst findITerm Q] getNet]
+        if {$chain_net ne "NULL"} {
+            foreach load [$chain_net getITerms] {
+                if {![$load isOutputSignal]} { attach $load $q_net }
+            }
+            foreach bterm [$chain_net getBTerms] {
+                error "eco: spare [$spare getName] drives port [$bterm getName] directly"
+            }
+        }
+    }
     foreach iterm [signal_iterms $spare] {
-        attach $iterm NULL
+        if {[[$iterm getMTerm] getName] ni $kept} { attach $iterm NULL }
     }
     foreach iterm [signal_iterms $inst] {
         set net [$iterm getNet]
         set pin [[$iterm getMTerm] getName]
         attach $iterm NULL
-        if {$net ne "NULL"} {
+        if {$net ne "NULL" && $pin ni $kept} {
             attach [$spare findITerm $pin] $net
         }
+    }
+    if {$flop} {
+        dict set chained_spares $spare 1
     }
     set name [$inst getName]
     lappend used_spares [list [$spare getName] [string map {\\ ""} $name]]
@@ -411,6 +432,21 @@ foreach entry $new_flops {
         error "eco: no flop of the base like [$sibling getName] for [$inst getName]"
     }
     set anchor [lindex $best 0]
+
+    # a spare flop takes only its reset from the anchor
+    if {[dict exists $chained_spares $inst]} {
+        if {[source_of [[$inst findITerm CLK] getNet]] ne [lindex $kind 0]} {
+            error "eco: spare [$inst getName] is not on the clock of [$sibling getName]"
+        }
+        foreach pin {RESET_B SET_B} {
+            set from [$anchor findITerm $pin]
+            set to [$inst findITerm $pin]
+            if {$from ne "NULL" && $to ne "NULL"} { attach $to [$from getNet] }
+        }
+        puts [format "eco: %s keeps its spare's clock and chain, reset of %s" \
+            [string map {\\ ""} [$inst getName]] [string map {\\ ""} [$anchor getName]]]
+        continue
+    }
     dict set used_anchors $anchor 1
     # A new flop in no spare is put beside its anchor, so that its clock
     # branch stays short; the data wires take the distance instead.

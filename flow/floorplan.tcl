@@ -328,120 +328,12 @@ if {!$members} {
 }
 puts "floorplan: $members admission_control cells kept to [format %.0f $region_w] x [format %.0f $region_h] um over the middle channel"
 
-# Spare cells for the functional change, fixed just east of admission_control.
-# Inputs are tied; the flops hang on clk so that the tree builder gives them a leaf.
+# Spare cells: the hysteresis strip just east of admission_control, with
+# its flops on clk. The other spares follow after global placement.
+source flow/spares.tcl
 set spare_x0 [expr {$region_x0 + $region_w + 10}]
-set spare_x1 [expr {$spare_x0 + 80}]
-set spare_y $region_y0
-set row_index [expr {int(ceil(($spare_y - $core_y0) / $row_height))}]
-set rows [$block getRows]
-
-proc row_at {rows y} {
-    foreach row $rows {
-        if {[[$row getBBox] yMin] == [dbu $y]} { return $row }
-    }
-    return NULL
-}
-
-proc free_x {block x0 x1 y} {
-    set taken {}
-    foreach inst [$block getInsts] {
-        if {![$inst isPlaced]} continue
-        set box [$inst getBBox]
-        if {[$box yMin] != [dbu $y]} continue
-        if {[um [$box xMax]] < $x0 || [um [$box xMin]] > $x1} continue
-        lappend taken [list [um [$box xMin]] [um [$box xMax]]]
-    }
-    return $taken
-}
-
-set spares {}
-foreach {cell count} $::env(SPARE_CELLS) {
-    for {set i 0} {$i < $count} {incr i} {
-        lappend spares sky130_fd_sc_hd__$cell
-    }
-}
-set tie_count [expr {([llength $spares] + 7) / 8}]
-for {set i 0} {$i < $tie_count} {incr i} {
-    lappend spares sky130_fd_sc_hd__conb_1
-}
-
-set cursor_x $spare_x0
-set cursor_row $row_index
-set taken [free_x $block $spare_x0 $spare_x1 [expr {$core_y0 + $cursor_row * $row_height}]]
-set spare_insts {}
-set index 0
-foreach cell $spares {
-    set master [[ord::get_db] findMaster $cell]
-    if {$master eq "NULL"} { error "no cell $cell for the spares" }
-    # tie cells keep a site clear on each side, as placement pads them
-    set pad [expr {$cell eq "sky130_fd_sc_hd__conb_1" ? $site_width : 0.0}]
-    set width [expr {[um [$master getWidth]] + 2 * $pad}]
-    while 1 {
-        set y [expr {$core_y0 + $cursor_row * $row_height}]
-        set clash 0
-        foreach span $taken {
-            if {$cursor_x < [lindex $span 1] && $cursor_x + $width > [lindex $span 0]} {
-                set cursor_x [lindex $span 1]
-                set clash 1
-            }
-        }
-        if {$clash} continue
-        if {$cursor_x + $width <= $spare_x1} break
-        incr cursor_row
-        set cursor_x $spare_x0
-        set taken [free_x $block $spare_x0 $spare_x1 [expr {$core_y0 + $cursor_row * $row_height}]]
-    }
-    set row [row_at $rows $y]
-    if {$row eq "NULL"} { error "no row at $y for the spares" }
-    set inst [odb::dbInst_create $block $master [format "spare_%02d_%s" $index [string map {sky130_fd_sc_hd__ ""} $cell]]]
-    set x [expr {$core_x0 + ceil(($cursor_x - $core_x0) / $site_width - 1e-6) * $site_width}]
-    $inst setOrient [$row getOrient]
-    $inst setLocation [dbu [expr {$x + $pad}]] [dbu $y]
-    $inst setPlacementStatus FIRM
-    lappend taken [list $x [expr {$x + $width}]]
-    set cursor_x [expr {$x + $width}]
-    lappend spare_insts $inst
-    incr index
-}
-
-# tie the spare inputs, eight cells to each tie cell
-set ties [lsearch -all -inline -glob [lmap inst $spare_insts {$inst getName}] *conb_1]
-set clock_net [[$block findBTerm clk] getNet]
-set index 0
-foreach inst $spare_insts {
-    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
-    set tie [$block findInst [lindex $ties [expr {$index / 8}]]]
-    foreach level {LO HI} {
-        set net_name "[$tie getName]_$level"
-        set net [$block findNet $net_name]
-        if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block $net_name]
-            [$tie findITerm $level] connect $net
-        }
-        set tie_net($level) $net
-    }
-    foreach iterm [$inst getITerms] {
-        set mterm [$iterm getMTerm]
-        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} continue
-        set pin [$mterm getName]
-        if {$pin eq "CLK"} {
-            $iterm connect $clock_net
-        } elseif {$pin in {RESET_B SET_B}} {
-            $iterm connect $tie_net(HI)
-        } else {
-            $iterm connect $tie_net(LO)
-        }
-    }
-    if {![string match *df* [[$inst getMaster] getName]]} {
-        $inst setDoNotTouch 1
-    }
-    incr index
-}
-foreach name $ties {
-    [$block findInst $name] setDoNotTouch 1
-}
-puts "floorplan: [llength $spare_insts] spare cells near ([format %.0f $spare_x0], [format %.0f $spare_y]) um"
+set strip_cells [place_spare_cluster hys $::env(SPARE_CELLS) $spare_x0 [expr {$spare_x0 + 80}] $region_y0 FIRM 0]
+puts "floorplan: [llength $strip_cells] spare cells near ([format %.0f $spare_x0], [format %.0f $region_y0]) um"
 
 # The netlist's own area is kept for the floorplan check, since repair and
 # the clock tree add cells later.

@@ -5,6 +5,14 @@ load_stage
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Spares over the logic areas and beside the occupancy and link output
+# registers, now that those have a place. Their flops join the chains below.
+source flow/spares.tcl
+set modules [place_spare_modules]
+set adm [place_spare_beside adm u_admission.occupancy* $::env(SPARE_ADMISSION_BIT) $::env(SPARE_ADMISSION_POOL)]
+set link [place_spare_beside link u_formatter.link_frame* $::env(SPARE_LINK_BIT) $::env(SPARE_LINK_POOL)]
+puts "scan_stitch: [llength $adm] spare cells beside the occupancy register, [llength $link] beside the link output register"
+
 # Clock port behind a clock pin, through buffers, inverters and clock gates
 proc clock_port {net} {
     global port_of
@@ -56,7 +64,6 @@ set flops(clk) {}
 set flops(pclk) {}
 foreach inst [$block getInsts] {
     if {![regexp {^sky130_fd_sc_hd__se?df} [[$inst getMaster] getName]]} continue
-    if {[string match spare_* [$inst getName]]} continue
     set port [clock_port [[$inst findITerm CLK] getNet]]
     if {$port ni {clk pclk}} {
         error "scan flop [$inst getName] has no clock port behind it"

@@ -49,7 +49,20 @@ export LINK_PIN_PITCH = 5.52
 export ADMISSION_REGION = 160 120
 export SLOT_DEPTH = 50
 export LANE_DEPTH = 80
+# Spares, sized in the specification (section Floorplan, spare cells). The
+# strip beside admission_control serves the hysteresis change. A module
+# stands at each of SPARE_COLUMNS places in the south band and at each share
+# of the north band's height, and beside each read strip; channel clusters
+# stand in the channels east of SPARE_CHANNELS.
 export SPARE_CELLS = nand2_2 8 nor2_2 8 inv_2 8 a21oi_2 6 o21ai_0 6 mux2_2 4 xor2_2 4 buf_4 4 sdfrtp_1 8
+export SPARE_MODULE = nand2_2 2 nor2_2 2 inv_2 2 a21oi_2 1 o21ai_2 1 mux2_2 2 xor2_2 1 buf_4 2 \
+    dlygate4sd3_1 1 diode_2 2 sdfrtp_1 2
+export SPARE_GATE_CELL = sdlclkp_1
+export SPARE_MODULE_WIDTH = 40
+export SPARE_COLUMNS = 11
+export SPARE_NORTH_ROWS = 0.3 0.75
+export SPARE_CHANNEL = buf_4 8 buf_8 2 inv_2 2 dlygate4sd3_1 2 diode_2 4
+export SPARE_CHANNELS = 2 3 4
 FLOORPLAN_SETTINGS = DIE_AREA CORE_AREA SOUTH_BAND NORTH_BAND_MIN MACRO_HALO MACRO_TOP_PITCH \
     MACRO_TOP_OFFSET READ_STRIP TAP_DISTANCE PIN_LAYER_NORTH_SOUTH PIN_LAYER_WEST LINK_PIN_PITCH ADMISSION_REGION SLOT_DEPTH LANE_DEPTH SPARE_CELLS
 
@@ -64,7 +77,13 @@ PDN_SETTINGS = PDN_RAIL_WIDTH PDN_M4_WIDTH PDN_M4_PITCH PDN_M5_WIDTH PDN_M5_PITC
 
 # scan
 export SCAN_CLK_CHAINS = 7
-SCAN_SETTINGS = SCAN_CLK_CHAINS
+# Spare clusters placed after global placement: cells beside each bit of the
+# occupancy and link output registers, and a pool at their centroid.
+export SPARE_ADMISSION_BIT = sdfrtp_1 1 buf_4 1
+export SPARE_ADMISSION_POOL = nand2_2 4 nor2_2 4 inv_2 4 mux2_2 4 a21oi_2 2 o21ai_2 2 buf_4 4 dlygate4sd3_1 4 diode_2 4
+export SPARE_LINK_BIT = mux2_2 1
+export SPARE_LINK_POOL = nand2_2 4 nor2_2 4 inv_2 4 a21oi_2 2 o21ai_2 2 xor2_2 2 buf_4 8 dlygate4sd3_1 4 diode_2 4
+SCAN_SETTINGS = SCAN_CLK_CHAINS SPARE_MODULE SPARE_COLUMNS SPARE_NORTH_ROWS SPARE_CHANNEL SPARE_CHANNELS SOUTH_BAND MACRO_HALO READ_STRIP SPARE_GATE_CELL SPARE_MODULE_WIDTH SPARE_ADMISSION_BIT SPARE_ADMISSION_POOL SPARE_LINK_BIT SPARE_LINK_POOL
 
 # placement
 export MIN_ROUTING_LAYER = met1
@@ -140,10 +159,24 @@ export ECO_SIBLINGS = u_config_regs.pending_hysteresis u_config_regs.pending_wat
 # New flops take the spare flops first. A new gate takes a free spare of
 # its own cell only within this many um.
 export ECO_SPARE_REACH = 100
+# The hysteresis change takes spares from the strip beside admission_control
+# alone, and leaves the other clusters to later changes.
+export ECO_SPARE_CLUSTERS = hys
 export ECO_MOVED_LIMIT = 300
 # The loop's margin is held at the level registers, on top of the clk setup
 # uncertainty of the constraints.
 export ECO_LOOP_REGISTERS = u_admission.level*
 export ECO_LOOP_MARGIN = 1.0
 export CLK_SETUP_UNCERTAINTY = 0.35
-ECO_SETTINGS = ECO_REGISTERS ECO_SIBLINGS ECO_SPARE_REACH ECO_LOOP_REGISTERS ECO_LOOP_MARGIN CLK_SETUP_UNCERTAINTY
+ECO_SETTINGS = ECO_REGISTERS ECO_SIBLINGS ECO_SPARE_REACH ECO_SPARE_CLUSTERS ECO_LOOP_REGISTERS ECO_LOOP_MARGIN CLK_SETUP_UNCERTAINTY
+
+# metal-only change of release 1.2
+# A patch cell takes the nearest free spare of its kind within SPARE_REACH
+# um of where its pins lie, and the spare report counts free spares within
+# the same reach of each unit. The snapshot crosses the SRAM row through the
+# channel east of SRAM METAL_CHANNEL.
+export SPARE_REACH = 400
+export SPARE_NEEDS = nand2 1 nor2 1 inv 1 a21oi 1 o21ai 1 mux2 1 xor2 1 buf 1 dlygate4sd3 1 diode 1 sdfrtp 1
+export METAL_PATCH = eco/marker_gates.tcl
+export METAL_CHANNEL = 3
+METAL_SETTINGS = SPARE_REACH METAL_PATCH METAL_CHANNEL

@@ -157,6 +157,13 @@ says = "SCAN FAIL"
 needs = ["build/concentrator/final.v"]
 
 [[fault]]
+name = "spare_gate_blocked"
+build = "tests/faults/plant.sh spare_gate build/concentrator/final.v build/concentrator/final.v"
+command = "tests/scan/run.sh build/concentrator/final.v --out build/fault_spare_scan"
+says = "SCAN FAIL"
+needs = ["build/concentrator/final.v"]
+
+[[fault]]
 name = "count_without_reset"
 build = "tests/faults/plant.sh count_reset build/concentrator/final.v build/concentrator/final.v"
 command = "tests/xcheck/run.sh build/concentrator/final.v --out build/fault_xcheck"

@@ -2,7 +2,7 @@
 # Deliberate test bugs in a netlist, for the scan shift and reset-from-X checks
 set -uo pipefail
 
-usage="usage: tests/faults/plant.sh scan_gate|count_reset NETLIST OUTPUT"
+usage="usage: tests/faults/plant.sh scan_gate|spare_gate|count_reset NETLIST OUTPUT"
 [ $# -eq 3 ] || { echo "$usage"; exit 2; }
 fault=$1
 netlist=$2
@@ -13,6 +13,10 @@ case $fault in
   # the first clock gate gets its test enable tied low, so it blocks the clock in shift
   scan_gate)
     pattern='s/(sky130_fd_sc_hd__sdlclkp_\d+\s+\S+\s*\((?:(?!\);).)*?\.SCE\()[^)]*\)/${1}1\x27b0)/s' ;;
+  # the first spare module's clock gate gets its test enable tied low, so its
+  # flops stop their chains in shift
+  spare_gate)
+    pattern='s/(sky130_fd_sc_hd__sdlclkp_\d+\s+spare_\S+\s*\((?:(?!\);).)*?\.SCE\()[^)]*\)/${1}1\x27b0)/s' ;;
   # one bit of the formatter's buffer count loses its reset
   count_reset)
     pattern='s/(\\u_formatter\.buffer_count\[0\]\$\S*\s*\((?:(?!\);).)*?\.RESET_B\()[^)]*\)/${1}1\x27b1)/s' ;;

@@ -302,7 +302,7 @@ def main():
         rows.append((index, len(members), clocks.pop(), inverted, gated, members[0], members[-1]))
 
     scan_flops = [name for name, (cell, pins, kind) in netlist.instances.items() if kind == "scan_flop"]
-    left_off = [name for name in scan_flops if name not in on_chain and not name.startswith("spare_")]
+    left_off = [name for name in scan_flops if name not in on_chain]
     if left_off:
         fail(f"{len(left_off)} scan flops are on no chain, first {left_off[0]}")
 

@@ -2,18 +2,19 @@
 # Scan shift simulation of a stitched netlist
 set -uo pipefail
 
-usage="usage: tests/scan/run.sh NETLIST [--fault] [--out DIR] [--timeout SECONDS] [--seed N]"
+usage="usage: tests/scan/run.sh NETLIST [--fault|--fault-spare] [--out DIR] [--timeout SECONDS] [--seed N]"
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
 netlist=
-fault=0
+fault=
 out=build/sim_scan
 time_limit=300
 export SEED=1
 while [ $# -gt 0 ]; do
   case $1 in
-    --fault) fault=1 ;;
+    --fault) fault=scan_gate ;;
+    --fault-spare) fault=spare_gate ;;
     --out) out=${2:-}; shift ;;
     --timeout) time_limit=${2:-}; shift ;;
     --seed) SEED=${2:-1}; shift ;;
@@ -32,10 +33,11 @@ fail() {
 [ -s "$netlist" ] || fail "missing netlist $netlist"
 mkdir -p "$out" || fail "cannot make $out"
 
-# Planted fault, on a copy: the first clock gate in the netlist gets its
-# test enable tied low, so it blocks the clock in shift.
-if [ $fault = 1 ]; then
-  tests/faults/plant.sh scan_gate "$netlist" "$out/fault.v" || fail "fault does not apply to $netlist"
+# Planted fault, on a copy: the first clock gate in the netlist, or that of
+# the first spare module, gets its test enable tied low, so it blocks the
+# clock in shift.
+if [ -n "$fault" ]; then
+  tests/faults/plant.sh $fault "$netlist" "$out/fault.v" || fail "fault does not apply to $netlist"
   netlist=$out/fault.v
   log=$out/fault.log
 else

@@ -1,0 +1,220 @@
+# Metal-only change: rewire free spares by a gate-level patch, no cell added
+source flow/common.tcl
+load_stage
+
+set block [ord::get_db_block]
+set reach [dbu $::env(SPARE_REACH)]
+
+# A dry run, on a layout without spares, only lists the cells that the patch
+# asks for: each stands in as dry_<n>_<kind>_<x>_<y> and connects nothing.
+set dry [expr {[info exists ::env(METAL_DRY_RUN)] && $::env(METAL_DRY_RUN)}]
+set needs {}
+proc dry_cell {kind point cluster} {
+    global needs
+    lassign $point x y
+    set name "dry_[llength $needs]_${kind}_${x}_$y"
+    lappend needs [list $kind $cluster $x $y]
+    return $name
+}
+
+proc plain {name} {
+    string map {\\ ""} $name
+}
+
+proc center {inst} {
+    if {[regexp {^dry_\d+_[a-z0-9]+_(-?\d+)_(-?\d+)$} $inst -> x y]} { return [list $x $y] }
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc midpoint {a b} {
+    list [expr {([lindex $a 0] + [lindex $b 0]) / 2}] [expr {([lindex $a 1] + [lindex $b 1]) / 2}]
+}
+
+# registers by RTL name
+set registers {}
+foreach inst [$block getInsts] {
+    if {[regexp {__s?e?df} [[$inst getMaster] getName]]} {
+        dict set registers [lindex [split [plain [$inst getName]] "\$"] 0] $inst
+    }
+}
+
+proc register {name} {
+    global registers
+    if {![dict exists $registers $name]} { error "metal: no register $name" }
+    dict get $registers $name
+}
+
+proc pin_net {inst pin} {
+    if {[string match dry_* $inst]} { return "dry_net" }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} { error "metal: [plain [$inst getName]]/$pin has no net" }
+    return $net
+}
+
+proc tied {iterm} {
+    set net [$iterm getNet]
+    expr {$net ne "NULL" && [regexp {^spare_[a-z0-9]+_\d+_conb_1_(LO|HI)$} [$net getName]]}
+}
+
+# A spare is free while its data inputs are tied: D and RESET_B of a flop,
+# GATE of a clock gate, every input of the others.
+proc free {inst} {
+    set cell [[$inst getMaster] getName]
+    if {[regexp {__s?e?df} $cell]} {
+        return [expr {[tied [$inst findITerm D]] && [tied [$inst findITerm RESET_B]]}]
+    }
+    if {[string match *dlclkp* $cell]} {
+        return [tied [$inst findITerm GATE]]
+    }
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" && ![tied $iterm]} { return 0 }
+    }
+    return 1
+}
+
+# nearest free spare of a kind (any drive) within reach of a point
+set taken {}
+set used {}
+proc take {kind point cluster} {
+    global block reach taken used dry
+    if {$dry} { return [dry_cell $kind $point $cluster] }
+    lassign $point x y
+    set best ""
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp "^spare_($cluster)_\\d+_${kind}_\\d+\$" $name]} continue
+        if {[dict exists $taken $name] || ![free $inst]} continue
+        lassign [center $inst] spare_x spare_y
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 1])} {
+            set best [list $inst $distance]
+        }
+    }
+    if {$best eq ""} {
+        error "metal: no free $kind spare of cluster $cluster within $::env(SPARE_REACH) um of ([um $x], [um $y])"
+    }
+    lassign $best inst distance
+    $inst setDoNotTouch 0
+    dict set taken [$inst getName] 1
+    lappend used [list [$inst getName] [format %.1f [um $distance]]]
+    return $inst
+}
+
+# one spare for each point, nearest pairs first
+proc take_each {kind points cluster} {
+    global block reach taken used dry
+    if {$dry} { return [lmap point $points { dry_cell $kind $point $cluster }] }
+    set pairs {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp "^spare_($cluster)_\\d+_${kind}_\\d+\$" $name]} continue
+        if {[dict exists $taken $name] || ![free $inst]} continue
+        lassign [center $inst] spare_x spare_y
+        set index 0
+        foreach point $points {
+            set distance [expr {abs($spare_x - [lindex $point 0]) + abs($spare_y - [lindex $point 1])}]
+            if {$distance <= $reach} { lappend pairs [list $distance $index $inst] }
+            incr index
+        }
+    }
+    set chosen {}
+    foreach pair [lsort -integer -index 0 $pairs] {
+        lassign $pair distance index inst
+        if {[dict exists $chosen $index] || [dict exists $taken [$inst getName]]} continue
+        dict set chosen $index [list $inst $distance]
+        dict set taken [$inst getName] 1
+    }
+    set result {}
+    for {set index 0} {$index < [llength $points]} {incr index} {
+        if {![dict exists $chosen $index]} {
+            error "metal: no free $kind spare of cluster $cluster for point $index"
+        }
+        lassign [dict get $chosen $index] inst distance
+        $inst setDoNotTouch 0
+        lappend used [list [$inst getName] [format %.1f [um $distance]]]
+        lappend result $inst
+    }
+    return $result
+}
+
+# every net that gains or loses a pin is routed again
+set changed {}
+proc connect {inst pin net} {
+    global changed dry
+    if {$dry} return
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "metal: [plain [$inst getName]] has no pin $pin" }
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        dict set changed [$old getName] 1
+        $iterm disconnect
+    }
+    $iterm connect $net
+    dict set changed [$net getName] 1
+}
+
+proc new_net {name} {
+    global block changed dry
+    if {$dry} { return "dry_net" }
+    if {[$block findNet $name] ne "NULL"} { error "metal: net $name exists" }
+    set net [odb::dbNet_create $block $name]
+    dict set changed $name 1
+    return $net
+}
+
+# clock gate behind a flop, through the clock buffers of its tree
+proc gate_of {flop} {
+    global dry dry_gate
+    if {$dry} {
+        if {![info exists dry_gate]} { set dry_gate [dry_cell sdlclkp [center $flop] gate] }
+        return $dry_gate
+    }
+    set net [[$flop findITerm CLK] getNet]
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { error "metal: no clock gate behind [plain [$flop getName]]" }
+        set cell [[$driver getMaster] getName]
+        if {[string match *dlclkp* $cell]} { return $driver }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} { error "metal: [plain [$flop getName]] is clocked by $cell" }
+        set net [$input getNet]
+    }
+}
+
+source $::env(METAL_PATCH)
+
+if {$dry} {
+    set by_kind {}
+    foreach need $needs {
+        lassign $need kind cluster x y
+        puts [format "metal dry run: %s for %s at (%.0f, %.0f) um" $kind $cluster [um $x] [um $y]]
+        dict incr by_kind $kind
+    }
+    dict for {kind count} $by_kind {
+        puts "metal dry run: $count $kind"
+    }
+    puts "metal dry run: [llength $needs] cells"
+    exit 0
+}
+
+# report and hand-over to the router
+foreach entry $used {
+    puts "metal: [lindex $entry 0] used, [lindex $entry 1] um from its anchor"
+}
+set nets [lsort [dict keys $changed]]
+foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+set handle [open $::env(METAL_NETS) w]
+puts $handle [join $nets "\n"]
+close $handle
+puts "metal: [llength $used] spares used, [llength $nets] nets to route"
+save_stage
