@@ -187,9 +187,9 @@ packet, and are skipped.
 Orbit marker. Bits 15:0 carry the orbit count. In release 1.1 and in the
 base layers of release 1.2 bits 28:16 are zero. In the layouts that release
 1.2 ships (the marker revisions), bits 28:16 carry the 13-bit FIFO occupancy
-(0 to 4,096) that was loaded at the edge at which the marker's count rose,
-two edges after the edge that sampled ``fc_orbit``: the occupancy after the
-edge between them (Concentrator specification, section Occupancy in the
-orbit marker). A full FIFO sets bit 28 alone; the type field stays 3'b100.
+(0 to 4,096) that was loaded at the edge at which the marker's count rose.
+With ``fc_orbit`` sampled at edge e, the count rises at edge e+2 and the
+marker carries the occupancy as it stood after edge e+1 (Concentrator
+specification, section Occupancy in the orbit marker). A full FIFO sets bit 28 alone; the type field stays 3'b100.
 Markers stay outside the CRC, so a receiver that ignores bits 28:16 is
 unaffected.

@@ -661,7 +661,9 @@ snapshot as they stand in the cycle before it is sent, so the count k always
 comes with the occupancy of the orbit sample that made it k. Bit 28 is the
 snapshot's top bit and bits 31:29 keep the type 3'b100 whatever the
 occupancy. Markers stay outside the CRC, and a receiver that ignores bits
-28:16 reads the same packets, counts and parities as before.
+28:16 reads the same packets, counts and parities as before. Note that the
+snapshot's reset cannot be seen at the ports: after ``rst_n`` no marker is
+pending, and only an orbit makes one pending, which loads the snapshot too.
 
 =====================================  ======================================
 case                                   marker
@@ -677,7 +679,7 @@ after ``rst_n`` releases               count, and a sample ignored under
                                        reset loads nothing; the first sample
                                        taken loads O(e+1) as above, which is
                                        0 until a crossing has been admitted
-empty FIFO                             bits 28:16 zero, the word of the base
+O(e+1) = 0                             bits 28:16 zero, the word of the base
                                        layers
 full FIFO (4,096 words)                13'h1000: bit 28 set, bits 27:16 zero,
                                        type field unchanged
