@@ -271,19 +271,37 @@ $(FINAL_NETLIST): $(RUN)/$(FINAL_STAGE).odb flow/write_netlist.tcl
 	STAGE=write_netlist STAGE_INPUT=$< NETLIST_OUTPUT=$@ $(PNR_RUN) flow/write_netlist.tcl 2>&1 | tee $(LOGS)/write_netlist.log > /dev/null
 	@grep -q "^wrote $@" $(LOGS)/write_netlist.log
 
-# The hysteresis revision follows on the base's layout: its ECO, its whole
-# sign-off and its own checks.
-.PHONY: signoff signoff-scripts
-signoff: $(RUN)/final.gds $(FINAL_NETLIST)
+# Whole sign-off of the four layouts of release 1.2: the base layers of both
+# revisions (the base and the hysteresis ECO on it) and the marker change in
+# metal on each. The layouts are built first, then the whole runs go side by
+# side, SIGNOFF_JOBS at a time, and then the project's own checks. Every step
+# runs, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 2
+SIGNOFF_NAMES = $(DESIGN_TOP) $(DESIGN_TOP)_metal $(DESIGN_TOP)_eco $(DESIGN_TOP)_eco_metal
+.PHONY: signoff signoff-layouts signoff-runs
+signoff-layouts: $(RUN)/final.gds $(FINAL_NETLIST)
+	$(MAKE) --no-print-directory eco-gds eco-netlist
+	$(MAKE) --no-print-directory metal-synth eco-metal-synth
+	$(MAKE) --no-print-directory metal-gds metal-netlist eco-metal-gds eco-metal-netlist
+
+signoff-runs:
+	@mkdir -p $(BUILD)/signoff
+	@printf '%s\n' $(SIGNOFF_NAMES) | xargs -P $(SIGNOFF_JOBS) -I NAME sh -c \
+	  'signoff run signoff/NAME.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/NAME > $(BUILD)/signoff/NAME.log 2>&1; \
+	   status=$$?; tail -n 1 $(BUILD)/signoff/NAME.log; exit $$status'
+
+signoff:
 	@status=0; \
-	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory power-classes || status=1; \
+	$(MAKE) --no-print-directory signoff-layouts || status=1; \
+	$(MAKE) --no-print-directory signoff-runs || status=1; \
+	for name in $(SIGNOFF_NAMES); do \
+	  $(MAKE) --no-print-directory power-classes SIGNOFF_OUT=$(BUILD)/signoff/$$name || status=1; \
+	done; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
-	$(MAKE) --no-print-directory eco-gds eco-netlist || status=1; \
-	signoff run signoff/$(DESIGN_TOP)_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)_eco || status=1; \
-	$(MAKE) --no-print-directory power-classes SIGNOFF_OUT=$(SIGNOFF_OUT)_eco || status=1; \
 	$(MAKE) --no-print-directory eco-scripts || status=1; \
 	$(MAKE) --no-print-directory eco-timing-signoff || status=1; \
+	$(MAKE) --no-print-directory marker-scripts MARKER=base || status=1; \
+	$(MAKE) --no-print-directory marker-scripts MARKER=eco || status=1; \
 	exit $$status
 
 # power of a whole sign-off run by cell class and by unit

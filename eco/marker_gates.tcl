@@ -19,14 +19,16 @@ foreach flop $snapshot register $occupancy {
     connect $flop RESET_B [pin_net $register RESET_B]
 }
 
-# orbit_f to the snapshot's clock gates, through a repeater in the middle channel
+# orbit_f to the snapshot's clock gates, through a repeater where the wire
+# crosses the SRAM row
 set gates {}
 foreach flop $snapshot {
     set gate [gate_of $flop]
     if {[lsearch -exact $gates $gate] < 0} { lappend gates $gate }
 }
 set orbit [register u_formatter.orbit_f]
-set repeater [take buf [midpoint [center $orbit] [center [lindex $gates 0]]] "channel$::env(METAL_CHANNEL)\[ab\]"]
+set crossing [channel_point $::env(METAL_CHANNEL)]
+set repeater [take buf $crossing "channel$::env(METAL_CHANNEL)\[ab\]"]
 connect $repeater A [pin_net $orbit Q]
 set enable [new_net marker_snapshot_enable]
 connect $repeater X $enable
@@ -63,16 +65,15 @@ connect $slot1 B $crc_due
 set slot1_n [new_net marker_slot1_n]
 connect $slot1 Y $slot1_n
 
-# snapshot bits across the SRAM row and into the output register
-set drivers [take_each buf [lmap flop $snapshot { center $flop }] adm]
-foreach flop $snapshot driver $drivers bit $bits {
-    connect $driver A [pin_net $flop Q]
-    set near [new_net marker_occupancy_$bit]
-    connect $driver X $near
-    set sink [center [register u_formatter.link_frame\[[expr {48 + $bit}]\]]]
-    set repeater [take buf [midpoint [center $driver] $sink] "channel$::env(METAL_CHANNEL)\[ab\]"]
-    connect $repeater A $near
-    set far [new_net marker_occupancy_far_$bit]
+# snapshot bits across the SRAM row and into the output register: each
+# snapshot flop drives a repeater where the wire crosses the row, and the
+# repeater drives the two muxes of its bit. A second buffer beside each flop
+# would add a net a bit in the admission region, where the held wires leave
+# the router no room for it.
+foreach flop $snapshot bit $bits {
+    set repeater [take buf $crossing "channel$::env(METAL_CHANNEL)\[ab\]"]
+    connect $repeater A [pin_net $flop Q]
+    set far [new_net marker_occupancy_$bit]
     connect $repeater X $far
     foreach index [list [expr {48 + $bit}] [expr {16 + $bit}]] select [list $slot0_n $slot1_n] {
         set register [register u_formatter.link_frame\[$index\]]

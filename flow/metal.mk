@@ -60,13 +60,85 @@ $(2)/metal_patch.odb: $(2)/sums/metal_patch.sum
 	  $(PNR_RUN) flow/metal_patch.tcl 2>&1 | tee $(2)/logs/metal_patch.log > /dev/null
 	@grep -q "^stage metal_patch done" $(2)/logs/metal_patch.log || { echo "metal_patch did not finish, see $(2)/logs/metal_patch.log"; rm -f $$@; exit 1; }
 	@grep "^metal: .* nets to route" $(2)/logs/metal_patch.log
+
+# Only the changed nets are routed, in a scratch session from the patched
+# DEF in which every other net is held as special wiring; their wires go
+# into the patched DEF, which is read back as the result, with no placement
+# or repair step. Signal nets beside the changed pins keep their wires but
+# may be moved aside, and the splice takes those that moved. The patch is
+# made again, up to METAL_ROUNDS times, while the router leaves faults: a
+# spare whose pin the held wires shut in is passed over, and a net with an
+# antenna fault gets a spare diode beside its loads.
+$(2)/final.odb: $(2)/metal_patch.odb flow/metal_route.tcl flow/metal_splice.py flow/metal_save.tcl
+	@date +%s > $(2)/logs/metal_route.start
+	@rm -f $(2)/metal_exclude.txt $(2)/metal_diodes.txt $(2)/metal_route.antenna; \
+	touch $(2)/metal_exclude.txt $(2)/metal_diodes.txt; \
+	for round in $$$$(seq 1 $(METAL_ROUNDS)); do \
+	  if [ $$$$round != 1 ]; then \
+	    STAGE=metal_patch STAGE_INPUT=$(1).odb STAGE_OUTPUT=$(2)/metal_patch METAL_NETS=$(2)/metal_nets.txt \
+	      METAL_EXCLUDE=$(2)/metal_exclude.txt METAL_DIODES=$(2)/metal_diodes.txt \
+	      REPORTS=$(2)/reports \
+	      $(PNR_RUN) flow/metal_patch.tcl > $(2)/logs/metal_patch$$$$round.log 2>&1; \
+	    grep -q "^stage metal_patch done" $(2)/logs/metal_patch$$$$round.log || { echo "metal_patch did not finish, see $(2)/logs/metal_patch$$$$round.log"; exit 1; }; \
+	  fi; \
+	  STAGE=metal_route STAGE_INPUT=$(2)/metal_patch.def STAGE_OUTPUT=$(2)/metal_route \
+	    METAL_NETS=$(2)/metal_nets.txt REPORTS=$(2)/reports \
+	    $(PNR_RUN) flow/metal_route.tcl > $(2)/logs/metal_route$$$$round.log 2>&1; \
+	  grep "^metal_route:" $(2)/logs/metal_route$$$$round.log | sed "s/^/round $$$$round: /"; \
+	  if grep -q "^stage metal_route done" $(2)/logs/metal_route$$$$round.log; then break; fi; \
+	  [ $$$$round != $(METAL_ROUNDS) ] || { echo "metal_route: no clean route in $(METAL_ROUNDS) rounds"; exit 1; }; \
+	  blocked=$$$$(sed -n 's/.*No access point for \([^/ ]*\)\/.*/\1/p' $(2)/logs/metal_route$$$$round.log | grep "^spare_" | sort -u); \
+	  if [ -n "$$$$blocked" ]; then \
+	    echo "round $$$$round: spares shut in by held wires, passed over: $$$$(echo $$$$blocked)"; \
+	    echo "$$$$blocked" >> $(2)/metal_exclude.txt; \
+	  elif [ ! -s $(2)/metal_route.antenna ]; then \
+	    echo "metal_route failed, see $(2)/logs/metal_route$$$$round.log"; exit 1; \
+	  fi; \
+	  if [ -s $(2)/metal_route.antenna ]; then \
+	    echo "round $$$$round: spare diodes for the antenna faults of $$$$(echo $$$$(cat $(2)/metal_route.antenna))"; \
+	    cat $(2)/metal_route.antenna >> $(2)/metal_diodes.txt; \
+	  fi; \
+	  rm -f $(2)/metal_route.antenna; \
+	done
+	cat $(2)/metal_nets.txt $(2)/metal_route.soft > $(2)/metal_spliced_nets.txt
+	$(PYTHON_EXE) flow/metal_splice.py $(2)/metal_patch.def $(2)/metal_route.routed.def \
+	  $(2)/metal_spliced_nets.txt $(2)/metal_splice.def
+	STAGE=metal_save STAGE_INPUT=$(2)/metal_splice.def STAGE_OUTPUT=$(2)/final METAL_DONT_TOUCH=$(2)/metal_patch.dont_touch \
+	  $(PNR_RUN) flow/metal_save.tcl 2>&1 | tee $(2)/logs/metal_save.log > /dev/null
+	@grep "^metal_save:" $(2)/logs/metal_save.log || { echo "metal_save did not finish, see $(2)/logs/metal_save.log"; rm -f $$@; exit 1; }
+	@echo "metal_route $$$$(( $$$$(date +%s) - $$$$(cat $(2)/logs/metal_route.start) )) s" | tee -a $(2)/logs/times.txt
+
+# side-area antenna check of the result, as for the base
+$(2)/antenna.ok: $(2)/final.odb flow/antenna_check.tcl
+	ANTENNA_DEF=$(2)/final.def ANTENNA_REPORT=$(2)/reports/antenna_check.txt \
+	  $(VIEW_RUN) flow/antenna_check.tcl 2>&1 | tee $(2)/logs/antenna_check.log > /dev/null
+	@grep "^antenna check: 0 nets$$$$" $(2)/logs/antenna_check.log || { echo "antenna faults, see $(2)/logs/antenna_check.log"; exit 1; }
+	touch $$@
+
+# parasitics, whole-layout timing and the changed nets' paths at ss and ff
+$(2)/final.max.spef: $(2)/final.odb flow/metal_timing.tcl
+	STAGE=metal_timing STAGE_INPUT=$(2)/final.odb STAGE_OUTPUT=$(2)/final METAL_NETS=$(2)/metal_nets.txt REPORTS=$(2)/reports \
+	  $(PNR_RUN) flow/metal_timing.tcl 2>&1 | tee $(2)/logs/metal_timing.log > /dev/null
+	@grep "^metal timing" $(2)/logs/metal_timing.log
+	@grep -q "^metal timing done" $(2)/logs/metal_timing.log || { rm -f $$@; exit 1; }
+
+$(2)/final.gds: $(2)/antenna.ok $(2)/final.max.spef flow/gds.py
+	GDS_DEF=$(2)/final.def GDS_FILE=$$@ $(PYTHON_EXE) flow/gds.py 2>&1 | tee $(2)/logs/gds.log
+
+$(2)/final.v: $(2)/final.odb flow/write_netlist.tcl
+	STAGE=write_netlist STAGE_INPUT=$(2)/final.odb NETLIST_OUTPUT=$$@ $(PNR_RUN) flow/write_netlist.tcl 2>&1 | tee $(2)/logs/write_netlist.log > /dev/null
+	@grep -q "^wrote $$@" $(2)/logs/write_netlist.log
 endef
 $(eval $(call metal_patch_rule,$(RUN)/$(FINAL_STAGE),$(METAL_RUN)))
 $(eval $(call metal_patch_rule,$(ECO_FINAL),$(ECO_METAL_RUN)))
 
-.PHONY: metal-patch eco-metal-patch
+.PHONY: metal-patch eco-metal-patch metal-gds eco-metal-gds metal-netlist eco-metal-netlist
 metal-patch: $(METAL_RUN)/metal_patch.odb
 eco-metal-patch: $(ECO_METAL_RUN)/metal_patch.odb
+metal-gds: $(METAL_RUN)/final.gds
+eco-metal-gds: $(ECO_METAL_RUN)/final.gds
+metal-netlist: $(METAL_RUN)/final.v
+eco-metal-netlist: $(ECO_METAL_RUN)/final.v
 
 # Free spares by kind for each unit within SPARE_REACH, and for each cluster.
 # It fails when a unit has fewer than SPARE_NEEDS within reach.
@@ -91,3 +163,74 @@ spare-dry-runs:
 	  grep -q "^metal dry run: [0-9]* cells" $$log || { echo "dry run of $$case did not finish, see $$log"; exit 1; }; \
 	  echo "$$case: $$(grep '^metal dry run: [0-9]* [a-z]' $$log | sed 's/metal dry run: //' | paste -sd, | sed 's/,/, /g')"; \
 	done
+
+# The project's own checks on a marker revision: MARKER=base or eco picks
+# the run, its design description, its base layers and its sign-off runs.
+MARKER ?= base
+MARKER_RUN = $(if $(filter eco,$(MARKER)),$(ECO_METAL_RUN),$(METAL_RUN))
+MARKER_BUILD = $(if $(filter eco,$(MARKER)),$(ECO_METAL_BUILD),$(METAL_BUILD))
+MARKER_JSON = $(if $(filter eco,$(MARKER)),eco/eco_metal_design.json,eco/metal_design.json)
+MARKER_BASE = $(if $(filter eco,$(MARKER)),$(ECO_FINAL),$(RUN)/$(FINAL_STAGE))
+MARKER_SIGNOFF = $(if $(filter eco,$(MARKER)),$(SIGNOFF_OUT)_eco_metal,$(SIGNOFF_OUT)_metal)
+MARKER_BASE_SIGNOFF = $(if $(filter eco,$(MARKER)),$(SIGNOFF_OUT)_eco,$(SIGNOFF_OUT))
+MARKER_RTL_FILES = $(shell jq -r '.files[]' $(MARKER_JSON) 2>/dev/null)
+# the admission loop may lose this much against the base layers
+METAL_LOOP_LOSS = 0.05
+
+.PHONY: marker-scan-sim marker-xcheck marker-trace marker-clocks marker-check marker-equiv marker-loop marker-scripts
+marker-scan-sim:
+	tests/scan/run.sh $(MARKER_RUN)/final.v --out $(MARKER_BUILD)/sim_scan
+
+marker-xcheck:
+	tests/xcheck/run.sh $(MARKER_RUN)/final.v --out $(MARKER_BUILD)/sim_xcheck
+
+marker-trace:
+	tests/trace/run.sh --design $(MARKER_JSON) --netlist $(MARKER_RUN)/final.v --out $(MARKER_BUILD)/sim_trace_final
+
+# the clock report on the change's own ss parasitics
+marker-clocks:
+	@test -f $(MARKER_RUN)/final.odb || { echo "no $(MARKER_RUN)/final.odb"; exit 1; }
+	STAGE=final STAGE_INPUT=$(MARKER_RUN)/final.odb $(PNR_RUN) flow/clock_report.tcl 2>&1 | tee $(MARKER_RUN)/logs/clocks.log
+	@grep -q "^clocks: every SRAM clock pin within its limit" $(MARKER_RUN)/logs/clocks.log
+
+# floorplan and scan check: the change adds no flop, so the chains must be
+# those of the base layers
+marker-check:
+	@count() { awk '$$1 == "-" && $$3 ~ /__se?df/ && $$2 !~ /^spare_/' $$1 | wc -l; }; \
+	added=$$(( $$(count $(MARKER_BASE).def) - $$(count $(RUN)/$(FINAL_STAGE).def) )); \
+	echo "marker-check: the base layers add $$added scan flops to the base"; \
+	STAGE=check_floorplan STAGE_INPUT=$(MARKER_RUN)/final.odb SCAN_ADDED_FLOPS=$$added \
+	  $(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(MARKER_RUN)/logs/check_floorplan.log | grep "^check: \(chain\|clk\)\|^FAIL"; \
+	grep "^floorplan checks passed" $(MARKER_RUN)/logs/check_floorplan.log
+
+# the final netlist against the marker RTL, with scan_en held low
+marker-equiv:
+	@test -n "$(MARKER_RTL_FILES)" || { echo "marker-equiv: no RTL in $(MARKER_JSON)"; exit 1; }
+	RTL_FILES="$(MARKER_RTL_FILES)" SYNTH_STAGES=$(MARKER_RUN)/stages $(EQUIV_RUN) $(MARKER_BUILD)/equiv $(MARKER_RUN)/final.v --scan \
+	  2>&1 | tee $(MARKER_RUN)/logs/equiv.log
+
+# the admission loop on the ss parasitics of the sign-off runs, base layers
+# against the change
+marker-loop:
+	@for pair in "base $(MARKER_BASE) $(MARKER_BASE_SIGNOFF)" "metal $(MARKER_RUN)/final $(MARKER_SIGNOFF)"; do \
+	  set -- $$pair; spef=$$3/parasitics/ss_100C_1v60.spef; \
+	  test -f $$spef || { echo "no sign-off parasitics $$spef"; exit 1; }; \
+	  STAGE=eco_timing STAGE_INPUT=$$2.odb TIMING_SPEF=$$spef REPORTS=$(MARKER_RUN)/reports \
+	    $(PNR_RUN) flow/eco_timing.tcl 2>&1 | tee $(MARKER_RUN)/logs/loop_$$1.log > /dev/null; \
+	  grep -q "^admission loop" $(MARKER_RUN)/logs/loop_$$1.log || { echo "no loop slack, see $(MARKER_RUN)/logs/loop_$$1.log"; exit 1; }; \
+	  grep "^admission loop" $(MARKER_RUN)/logs/loop_$$1.log | sed "s|^|$$1 $$2: |"; \
+	done
+	@$(PYTHON_EXE) -c 'import re, sys; \
+	  figures = [dict(re.findall(r"(occupancy|level) ([+-][0-9.]+) ns", open(f).read())) for f in sys.argv[1:3]]; \
+	  loss = max(float(figures[0][k]) - float(figures[1][k]) for k in ("occupancy", "level")); \
+	  print(f"marker-loop: the change loses {loss:+.3f} ns of loop slack, at most $(METAL_LOOP_LOSS)"); \
+	  sys.exit(loss > $(METAL_LOOP_LOSS))' $(MARKER_RUN)/logs/loop_base.log $(MARKER_RUN)/logs/loop_metal.log
+
+# every check, each run even after a failure
+marker-scripts:
+	@status=0; \
+	for target in marker-scan-sim marker-xcheck marker-trace marker-clocks marker-check marker-equiv marker-loop \
+	              "spare-report SPARE_REPORT_DEF=$(MARKER_RUN)/final.def REPORTS=$(MARKER_RUN)/reports"; do \
+	  $(MAKE) --no-print-directory $$target MARKER=$(MARKER) || { echo "marker script failed: $$target"; status=1; }; \
+	done; \
+	exit $$status

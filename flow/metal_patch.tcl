@@ -31,6 +31,19 @@ proc midpoint {a b} {
     list [expr {([lindex $a 0] + [lindex $b 0]) / 2}] [expr {([lindex $a 1] + [lindex $b 1]) / 2}]
 }
 
+# middle of the channel east of SRAM k, where a wire crosses the SRAM row
+proc channel_point {k} {
+    global block
+    set srams {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend srams [list [[$inst getBBox] xMin] $inst] }
+    }
+    set srams [lmap entry [lsort -integer -index 0 $srams] { lindex $entry 1 }]
+    set west [[lindex $srams $k] getBBox]
+    set east [[lindex $srams [expr {$k + 1}]] getBBox]
+    list [expr {([$west xMax] + [$east xMin]) / 2}] [expr {([$west yMin] + [$west yMax]) / 2}]
+}
+
 # registers by RTL name
 set registers {}
 foreach inst [$block getInsts] {
@@ -58,8 +71,21 @@ proc tied {iterm} {
 }
 
 # A spare is free while its data inputs are tied: D and RESET_B of a flop,
-# GATE of a clock gate, every input of the others.
+# GATE of a clock gate, every input of the others. Spares whose pins the
+# router found shut in by held wires, listed in METAL_EXCLUDE, are passed
+# over.
+set excluded {}
+if {[info exists ::env(METAL_EXCLUDE)] && [file exists $::env(METAL_EXCLUDE)]} {
+    set handle [open $::env(METAL_EXCLUDE)]
+    foreach name [split [read $handle] "\n"] {
+        if {$name ne ""} { dict set excluded $name 1 }
+    }
+    close $handle
+}
+
 proc free {inst} {
+    global excluded
+    if {[dict exists $excluded [$inst getName]]} { return 0 }
     set cell [[$inst getMaster] getName]
     if {[regexp {__s?e?df} $cell]} {
         return [expr {[tied [$inst findITerm D]] && [tied [$inst findITerm RESET_B]]}]
@@ -147,11 +173,17 @@ proc connect {inst pin net} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} { error "metal: [plain [$inst getName]] has no pin $pin" }
     set old [$iterm getNet]
+    # dont_touch refuses the edit, so it is lifted for the edit alone
+    set objects [list $inst $net]
+    if {$old ne "NULL"} { lappend objects $old }
+    set flags [lmap object $objects { $object isDoNotTouch }]
+    foreach object $objects { $object setDoNotTouch 0 }
     if {$old ne "NULL"} {
         dict set changed [$old getName] 1
         $iterm disconnect
     }
     $iterm connect $net
+    foreach object $objects flag $flags { $object setDoNotTouch $flag }
     dict set changed [$net getName] 1
 }
 
@@ -206,15 +238,69 @@ if {$dry} {
 foreach entry $used {
     puts "metal: [lindex $entry 0] used, [lindex $entry 1] um from its anchor"
 }
+# A net with an antenna fault in an earlier round gets a free spare diode
+# beside the load farthest from its driver, and beside every load once it
+# faults again.
+if {[info exists ::env(METAL_DIODES)] && [file exists $::env(METAL_DIODES)]} {
+    set handle [open $::env(METAL_DIODES)]
+    set faults {}
+    foreach name [split [read $handle] "\n"] {
+        if {$name ne ""} { dict incr faults $name }
+    }
+    close $handle
+    dict for {name count} $faults {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "metal: no net $name for a diode" }
+        set loads [lmap iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} continue
+            set iterm
+        }]
+        if {$count == 1} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [center [$iterm getInst]] }
+            }
+            if {$driver ne ""} {
+                set far [lindex [lsort -integer -decreasing -index 0 [lmap iterm $loads {
+                    lassign [center [$iterm getInst]] x y
+                    list [expr {abs($x - [lindex $driver 0]) + abs($y - [lindex $driver 1])}] $iterm
+                }]] 0 1]
+                set loads [list $far]
+            } else {
+                set loads [lrange $loads 0 0]
+            }
+        }
+        foreach iterm $loads {
+            connect [take diode [center [$iterm getInst]] {[a-z0-9]+}] DIODE $net
+        }
+    }
+}
+
+# Clock and grid nets keep their wires, and a changed net has one driver.
 set nets [lsort [dict keys $changed]]
 foreach name $nets {
     set net [$block findNet $name]
-    if {$net eq "NULL"} continue
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+        error "metal: $name is a [string tolower [$net getSigType]] net and must not change"
+    }
+    set drivers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { incr drivers }
+    }
+    if {$drivers > 1} { error "metal: $name has $drivers drivers" }
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 set handle [open $::env(METAL_NETS) w]
 puts $handle [join $nets "\n"]
+close $handle
+
+# The DEF carries no dont_touch, so its cells are listed for the database
+# that is read back after routing.
+set handle [open $::env(STAGE_OUTPUT).dont_touch w]
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} { puts $handle [$inst getName] }
+}
 close $handle
 puts "metal: [llength $used] spares used, [llength $nets] nets to route"
 save_stage

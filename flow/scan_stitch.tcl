@@ -7,9 +7,11 @@ set db [ord::get_db]
 
 # Spares over the logic areas and beside the occupancy and link output
 # registers, now that those have a place. Their flops join the chains below.
+# The occupancy register sits at the west edge of admission_control, and
+# its spares go west of it, so that they take no room from the loop.
 source flow/spares.tcl
 set modules [place_spare_modules]
-set adm [place_spare_beside adm u_admission.occupancy* $::env(SPARE_ADMISSION_BIT) $::env(SPARE_ADMISSION_POOL)]
+set adm [place_spare_beside adm u_admission.occupancy* $::env(SPARE_ADMISSION_BIT) $::env(SPARE_ADMISSION_POOL) west]
 set link [place_spare_beside link u_formatter.link_frame* $::env(SPARE_LINK_BIT) $::env(SPARE_LINK_POOL)]
 puts "scan_stitch: [llength $adm] spare cells beside the occupancy register, [llength $link] beside the link output register"
 

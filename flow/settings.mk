@@ -79,8 +79,8 @@ PDN_SETTINGS = PDN_RAIL_WIDTH PDN_M4_WIDTH PDN_M4_PITCH PDN_M5_WIDTH PDN_M5_PITC
 export SCAN_CLK_CHAINS = 7
 # Spare clusters placed after global placement: cells beside each bit of the
 # occupancy and link output registers, and a pool at their centroid.
-export SPARE_ADMISSION_BIT = sdfrtp_1 1 buf_4 1
-export SPARE_ADMISSION_POOL = nand2_2 4 nor2_2 4 inv_2 4 mux2_2 4 a21oi_2 2 o21ai_2 2 buf_4 4 dlygate4sd3_1 4 diode_2 4
+export SPARE_ADMISSION_BIT = sdfrtp_1 1
+export SPARE_ADMISSION_POOL = diode_2 2
 export SPARE_LINK_BIT = mux2_2 1
 export SPARE_LINK_POOL = nand2_2 4 nor2_2 4 inv_2 4 a21oi_2 2 o21ai_2 2 xor2_2 2 buf_4 8 dlygate4sd3_1 4 diode_2 4
 SCAN_SETTINGS = SCAN_CLK_CHAINS SPARE_MODULE SPARE_COLUMNS SPARE_NORTH_ROWS SPARE_CHANNEL SPARE_CHANNELS SOUTH_BAND MACRO_HALO READ_STRIP SPARE_GATE_CELL SPARE_MODULE_WIDTH SPARE_ADMISSION_BIT SPARE_ADMISSION_POOL SPARE_LINK_BIT SPARE_LINK_POOL
@@ -179,4 +179,8 @@ export SPARE_REACH = 400
 export SPARE_NEEDS = nand2 1 nor2 1 inv 1 a21oi 1 o21ai 1 mux2 1 xor2 1 buf 1 dlygate4sd3 1 diode 1 sdfrtp 1
 export METAL_PATCH = eco/marker_gates.tcl
 export METAL_CHANNEL = 3
+# Signal nets with a wire within METAL_SOFT_WINDOW um of a changed pin may
+# be moved aside by the router; every other net is held.
+METAL_ROUNDS = 6
+export METAL_SOFT_WINDOW = all
 METAL_SETTINGS = SPARE_REACH METAL_PATCH METAL_CHANNEL

@@ -148,8 +148,10 @@ proc spare_connect {cluster insts} {
         lappend gate_nets $net
     }
 
+    # ties in the order of placement, eight cells to a tie cell
     set index 0
-    foreach inst [concat $flops $gates $others] {
+    foreach inst $insts {
+        if {[lsearch -exact $ties $inst] >= 0} continue
         set tie [lindex $ties [expr {$index / 8}]]
         foreach level {LO HI} {
             set net_name "[$tie getName]_$level"
@@ -187,9 +189,10 @@ proc spare_connect {cluster insts} {
 }
 
 # After global placement: each register bit matching pattern gets the cells
-# of per_bit just east of it, and the cells of pool stand at the bits'
-# centroid. Legalization moves them to free sites nearby.
-proc place_spare_beside {cluster pattern per_bit pool} {
+# of per_bit just east (or west) of it, and the cells of pool stand at the
+# bits' centroid (or a module's width west of it). Legalization moves them
+# to free sites nearby.
+proc place_spare_beside {cluster pattern per_bit pool {side east}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set anchors {}
@@ -205,10 +208,12 @@ proc place_spare_beside {cluster pattern per_bit pool} {
     set sum_y 0
     foreach anchor $anchors {
         set box [$anchor getBBox]
-        set x [$box xMax]
+        set x [expr {$side eq "east" ? [$box xMax] : [$box xMin]}]
         foreach cell [spare_cell_list $per_bit] {
+            set width [[$db findMaster $cell] getWidth]
+            if {$side eq "west"} { set x [expr {$x - $width}] }
             lappend cells [list $cell $x [$box yMin]]
-            set x [expr {$x + [[$db findMaster $cell] getWidth]}]
+            if {$side eq "east"} { set x [expr {$x + $width}] }
         }
         incr sum_x [$box xMin]
         incr sum_y [$box yMin]
@@ -224,6 +229,7 @@ proc place_spare_beside {cluster pattern per_bit pool} {
     for {set i 0} {$i < ($all_count + 7) / 8} {incr i} {
         lappend pool_cells sky130_fd_sc_hd__conb_1
     }
+    if {$side eq "west"} { set center_x [expr {$center_x - [dbu $::env(SPARE_MODULE_WIDTH)]}] }
     set x $center_x
     set y $center_y
     foreach cell $pool_cells {
