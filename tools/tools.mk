@@ -14,3 +14,7 @@ EQUIV_RUN = DESIGN_JSON=$(DESIGN_JSON) tools/equiv.sh
 
 # pictures
 VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
+
+# The metal-only change may add no cell, so laypnr's router cures antennas
+# there by metal bridges alone.
+export METAL_ROUTE_OPTIONS = -bridge_antennas
