@@ -15,6 +15,9 @@ test named in the last column before anything was changed.
 A review of the power-recovery plan for both revisions gave R18 to R21. Its
 cases use the figures of the release 1.0 layouts.
 
+A review of the spare-cell and metal-change plan of release 1.2 gave R22 to
+R26. Its cases use the figures of the release 1.1 layouts.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 28
@@ -269,6 +272,61 @@ cases use the figures of the release 1.0 layouts.
      - Global route overflow against the adjusted and the raw capacity for
        each routed run, in the run table (release 1.1 base: 16,465 gcells
        above the adjusted capacity, none above raw tracks).
+   * - R22
+     - Too few spares at the link output register. The marker can leave in
+       either slot, so 26 D inputs of the output register change (26 mux2
+       or about 52 simple gates), with 2 to 4 gates for the slot selects
+       and 13 snapshot flops. Spares spread evenly at 2% would put one or
+       two mux2 near the 64 output flops.
+     - serious
+     - Spares sized from dry runs of five classes of late change on the
+       1.1 layout, a mux2 beside each output flop and a pool of gates and
+       buffers there.
+     - ``make spare-report`` on both base-layer layouts (70 free mux2 within
+       reach of the output register), and the metal stage's own count of
+       cells, which must stay the same.
+   * - R23
+     - The hysteresis ECO's mapping needs cells that a metal change cannot
+       add: it puts a cell only into a spare of its own type and adds repair
+       buffers, and a patch from the whole library holds cells that no
+       spare has.
+     - serious
+     - The marker patch is written at gate level on the spare kinds
+       (``eco/marker_gates.tcl``), matched to free spares of a kind at any
+       drive by distance, with no repair step.
+     - The metal stage's log (every patch cell in a spare) and sign-off's
+       frozen check with ``base_layers``, and equivalence with the marker
+       RTL.
+   * - R24
+     - The occupancy tap and the run across the SRAM row have no buffers:
+       a millimetre on a weak flop costs the loop 0.5 to 1.4 ns, and the run
+       to the output register needs a repeater in the middle channel.
+     - serious
+     - A flip-flop and a buffer beside each occupancy bit, repeaters where
+       the wire crosses the SRAM row and buffers beside the output
+       register; those clusters are kept out of the hysteresis ECO.
+     - Loop timing on sign-off parasitics for both metal layouts against
+       their base layers (``make marker-scripts``) and sign-off's slew
+       check on the new nets.
+   * - R25
+     - Chained spare flops break the hysteresis ECO, which disconnected
+       every pin of a spare flop it took, the scan input and output
+       included.
+     - serious
+     - One naming rule for spares in every script; a taken spare flop keeps
+       its clock, scan enable, scan input and its place in the chain, and
+       only its data, reset and functional loads change.
+     - Scan shift on the revision's base layers (``make eco-scan-sim``).
+       On these layouts the ECO takes no spare flop, so the kept links are
+       not exercised by a run.
+   * - R26
+     - A module clock gate with every input tied stops the chains in
+       shift.
+     - serious
+     - The gate's test enable is ``scan_en``; only GATE is tied.
+     - Scan shift on the base layers and the planted fault of a module
+       gate's test enable tied low (``spare_gate_blocked``), which the
+       scan shift must catch.
 
 Noted without a change: the power check adds the 6 mW of each SRAM to what its
 typical Liberty already charges (about 4.4 mW), so the IR drop figure is

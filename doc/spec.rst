@@ -517,8 +517,8 @@ Each channel between two SRAMs carries one SRAM's read wires on its west side
 and the next SRAM's write wires on its east side, and the channel west of the
 first SRAM carries only its write wires. Soft blockages keep filler logic out
 of these channels below the lane registers, except for the read register
-strips. Spare cells for a later functional change sit beside
-admission_control. Signals use met1 to met4. met5 carries the power grid only.
+strips. Spare cells are spread over the die (section Spare cells). Signals use
+met1 to met4. met5 carries the power grid only.
 
 Power grid. met1 rails, met4 straps north to south and met5 straps east to
 west. The rotated SRAM's ring has its met4 bars running east to west, so met5
@@ -555,6 +555,53 @@ below a tap, with about 17 sinks per leaf. Port budgets count from the mean
 arrival of the clk registers, and the port registers must stay within
 0.5 ns of it. The clock's power is aimed at 12.5 mW and its routed skew at
 0.35 ns at ss.
+
+Spare cells
+-----------
+
+Release 1.2 lays both revisions out again with spare cells across the die, so
+that a late change can be made in metal alone. We sized them from the classes
+of change that a unit can need late. Each class was written as a gate-level
+patch on the spare kinds and run as a dry run (``make spare-dry-runs``) on the
+release 1.1 layout, which lists the cells that it asks for and where:
+
+=================================  =====================================  ============================
+class                              cells asked for                        where
+=================================  =====================================  ============================
+field in the link output register  26 mux2, 13 flops behind one gate,     output register, occupancy
+(the orbit marker's occupancy)     27 buffers, 2 nor2, 2 nand2, 1 inv     register, middle channel
+new 6-bit setting with read-back   6 flops, 6 mux2, 6 a21oi, 7 inv,       settings, bridge
+                                   1 nand2
+qualifier on a control enable      1 nand2 and 1 inv in each of 8 units   every unit
+constant                           1 tie cell                             beside the register
+16-bit word across the SRAM row    16 buffers at each end, 16 in the      admission, channel,
+                                   channel                                formatter
+=================================  =====================================  ============================
+
+The plan follows from that. A module of common gates (2 nand2, 2 nor2,
+2 inv, 1 a21oi, 1 o21ai, 2 mux2, 1 xor2, 2 buf_4, 1 delay cell, 2 diodes and
+2 reset flip-flops behind a clock gate, with three tie cells) stands at 11
+places along the south band and at two heights of the north band, and beside
+each read strip. Denser clusters stand where the classes land: a mux2 beside
+each of the 64 link output flops with a pool of gates and 8 buffers, a
+flip-flop beside each occupancy bit, on the west side so that it takes no
+room inside admission_control, two clock gates and two diodes there, and
+repeater clusters (8 buf_4 and 2 buf_8 each) at a third and two thirds of
+the SRAM row's height in the channels east of SRAMs 2, 3 and 4. The 63-cell strip of 1.1
+stays east of admission_control for the hysteresis ECO, which takes only
+those spares. The clusters beside the registers are placed once global
+placement has put the registers, and every spare but the strip is legalized
+among the placed cells, so global placement is that of release 1.1.
+
+Every spare is named ``spare_<cluster>_<n>_<cell>``. A cluster's flip-flops
+sit behind clock gates of their own, eight to a gate, whose GATE is tied low
+and whose test enable is ``scan_en``, so they shift in scan and take no
+clock until a metal change reties GATE. They are stitched into the chains
+like any flop. Every other input is tied through the cluster's tie cells.
+``make spare-report`` counts the free spares by kind within 400 um of each
+unit's registers and by cluster, and fails when a unit lacks one of each
+common kind; a metal patch takes the nearest free spare of a kind within the
+same 400 um.
 
 Timing targets
 --------------

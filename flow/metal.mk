@@ -54,64 +54,58 @@ define metal_patch_rule
 $(2)/sums/metal_patch.sum: FORCE
 	$$(call content_sum,$(1).def flow/metal_patch.tcl $(METAL_PATCH) $(FLOW_COMMON),$(METAL_SETTINGS) $(COMMON_SETTINGS) PNR_VERSION)
 
-$(2)/metal_patch.odb: $(2)/sums/metal_patch.sum
+# The patch and the routing of its changed nets run in one session on the
+# routed database, with no placement or repair step. It is made again, up to
+# METAL_ROUNDS times, while faults are left: a spare whose pin the router
+# cannot reach is passed over, and a net with an antenna fault gets a spare
+# diode beside its farthest load (beside every load once it faults again).
+# Clock nets are held during routing and take their wires from the base
+# layers' DEF, and the result is read back as the stage's database. Last,
+# the wires are compared with the base layers: clock nets must be as they
+# were.
+$(2)/final.odb: $(2)/sums/metal_patch.sum flow/metal_compare.py flow/metal_clocks.py flow/metal_save.tcl
 	@mkdir -p $(2)/logs $(2)/reports
-	STAGE=metal_patch STAGE_INPUT=$(1).odb STAGE_OUTPUT=$(2)/metal_patch METAL_NETS=$(2)/metal_nets.txt REPORTS=$(2)/reports \
-	  $(PNR_RUN) flow/metal_patch.tcl 2>&1 | tee $(2)/logs/metal_patch.log > /dev/null
-	@grep -q "^stage metal_patch done" $(2)/logs/metal_patch.log || { echo "metal_patch did not finish, see $(2)/logs/metal_patch.log"; rm -f $$@; exit 1; }
-	@grep "^metal: .* nets to route" $(2)/logs/metal_patch.log
-
-# Only the changed nets are routed, in a scratch session from the patched
-# DEF in which every other net is held as special wiring; their wires go
-# into the patched DEF, which is read back as the result, with no placement
-# or repair step. Signal nets beside the changed pins keep their wires but
-# may be moved aside, and the splice takes those that moved. The patch is
-# made again, up to METAL_ROUNDS times, while the router leaves faults: a
-# spare whose pin the held wires shut in is passed over, and a net with an
-# antenna fault gets a spare diode beside its loads.
-$(2)/final.odb: $(2)/metal_patch.odb flow/metal_route.tcl flow/metal_splice.py flow/metal_save.tcl
-	@date +%s > $(2)/logs/metal_route.start
-	@rm -f $(2)/metal_exclude.txt $(2)/metal_diodes.txt $(2)/metal_route.antenna; \
+	@date +%s > $(2)/logs/metal.start
+	@rm -f $(2)/metal_exclude.txt $(2)/metal_diodes.txt $(2)/final.antenna; \
 	touch $(2)/metal_exclude.txt $(2)/metal_diodes.txt; \
 	for round in $$$$(seq 1 $(METAL_ROUNDS)); do \
-	  if [ $$$$round != 1 ]; then \
-	    STAGE=metal_patch STAGE_INPUT=$(1).odb STAGE_OUTPUT=$(2)/metal_patch METAL_NETS=$(2)/metal_nets.txt \
-	      METAL_EXCLUDE=$(2)/metal_exclude.txt METAL_DIODES=$(2)/metal_diodes.txt \
-	      REPORTS=$(2)/reports \
-	      $(PNR_RUN) flow/metal_patch.tcl > $(2)/logs/metal_patch$$$$round.log 2>&1; \
-	    grep -q "^stage metal_patch done" $(2)/logs/metal_patch$$$$round.log || { echo "metal_patch did not finish, see $(2)/logs/metal_patch$$$$round.log"; exit 1; }; \
+	  log=$(2)/logs/metal_patch$$$$round.log; \
+	  STAGE=metal_patch STAGE_INPUT=$(1).odb STAGE_OUTPUT=$(2)/metal_patch METAL_NETS=$(2)/metal_nets.txt \
+	    METAL_EXCLUDE=$(2)/metal_exclude.txt METAL_DIODES=$(2)/metal_diodes.txt REPORTS=$(2)/reports \
+	    $(PNR_RUN) flow/metal_patch.tcl > $$$$log 2>&1; \
+	  grep "^metal: .*\(nets to route\|violations\)" $$$$log | sed "s/^/round $$$$round: /"; \
+	  cp -f $(2)/metal_patch.antenna $(2)/final.antenna 2>/dev/null; \
+	  if grep -q "^stage metal_patch done" $$$$log; then \
+	    $(PYTHON_EXE) flow/metal_clocks.py $(1).def $(2)/metal_patch.def $(2)/metal_patch.clocks $(2)/metal_clocks.def || exit 1; \
+	    STAGE=metal_save STAGE_INPUT=$(2)/metal_clocks.def STAGE_OUTPUT=$(2)/final METAL_DONT_TOUCH=$(2)/metal_patch.dont_touch \
+	      $(PNR_RUN) flow/metal_save.tcl > $(2)/logs/metal_save.log 2>&1; \
+	    grep "^metal_save:" $(2)/logs/metal_save.log || { echo "metal_save did not finish, see $(2)/logs/metal_save.log"; exit 1; }; \
+	    ANTENNA_DEF=$(2)/final.def ANTENNA_REPORT=$(2)/reports/antenna_check.txt \
+	      $(VIEW_RUN) flow/antenna_check.tcl > $(2)/logs/antenna_check.log 2>&1; \
+	    faults=$$$$(sed -n 's/^antenna check: \([0-9]*\) nets$$$$/\1/p' $(2)/logs/antenna_check.log); \
+	    [ -n "$$$$faults" ] || { echo "the antenna check did not run, see $(2)/logs/antenna_check.log"; exit 1; }; \
+	    echo "round $$$$round: $$$$faults nets in the side-area antenna check"; \
+	    [ "$$$$faults" != 0 ] || break; \
+	    sed -n 's/^Net: //p' $(2)/reports/antenna_check.txt > $(2)/final.antenna; \
 	  fi; \
-	  STAGE=metal_route STAGE_INPUT=$(2)/metal_patch.def STAGE_OUTPUT=$(2)/metal_route \
-	    METAL_NETS=$(2)/metal_nets.txt REPORTS=$(2)/reports \
-	    $(PNR_RUN) flow/metal_route.tcl > $(2)/logs/metal_route$$$$round.log 2>&1; \
-	  grep "^metal_route:" $(2)/logs/metal_route$$$$round.log | sed "s/^/round $$$$round: /"; \
-	  if grep -q "^stage metal_route done" $(2)/logs/metal_route$$$$round.log; then break; fi; \
-	  [ $$$$round != $(METAL_ROUNDS) ] || { echo "metal_route: no clean route in $(METAL_ROUNDS) rounds"; exit 1; }; \
-	  blocked=$$$$(sed -n 's/.*No access point for \([^/ ]*\)\/.*/\1/p' $(2)/logs/metal_route$$$$round.log | grep "^spare_" | sort -u); \
+	  [ $$$$round != $(METAL_ROUNDS) ] || { echo "metal: no clean route in $(METAL_ROUNDS) rounds"; exit 1; }; \
+	  blocked=$$$$(sed -n 's/.*No access point for \([^/ ]*\)\/.*/\1/p' $$$$log | grep "^spare_" | sort -u); \
 	  if [ -n "$$$$blocked" ]; then \
-	    echo "round $$$$round: spares shut in by held wires, passed over: $$$$(echo $$$$blocked)"; \
+	    echo "round $$$$round: spares with a pin the router cannot reach, passed over: $$$$(echo $$$$blocked)"; \
 	    echo "$$$$blocked" >> $(2)/metal_exclude.txt; \
-	  elif [ ! -s $(2)/metal_route.antenna ]; then \
-	    echo "metal_route failed, see $(2)/logs/metal_route$$$$round.log"; exit 1; \
+	  elif [ -s $(2)/final.antenna ]; then \
+	    echo "round $$$$round: spare diodes for the antenna faults of $$$$(echo $$$$(cat $(2)/final.antenna))"; \
+	    cat $(2)/final.antenna >> $(2)/metal_diodes.txt; \
+	  else \
+	    echo "metal: failed, see $$$$log"; exit 1; \
 	  fi; \
-	  if [ -s $(2)/metal_route.antenna ]; then \
-	    echo "round $$$$round: spare diodes for the antenna faults of $$$$(echo $$$$(cat $(2)/metal_route.antenna))"; \
-	    cat $(2)/metal_route.antenna >> $(2)/metal_diodes.txt; \
-	  fi; \
-	  rm -f $(2)/metal_route.antenna; \
+	  rm -f $(2)/final.antenna; \
 	done
-	cat $(2)/metal_nets.txt $(2)/metal_route.soft > $(2)/metal_spliced_nets.txt
-	$(PYTHON_EXE) flow/metal_splice.py $(2)/metal_patch.def $(2)/metal_route.routed.def \
-	  $(2)/metal_spliced_nets.txt $(2)/metal_splice.def
-	STAGE=metal_save STAGE_INPUT=$(2)/metal_splice.def STAGE_OUTPUT=$(2)/final METAL_DONT_TOUCH=$(2)/metal_patch.dont_touch \
-	  $(PNR_RUN) flow/metal_save.tcl 2>&1 | tee $(2)/logs/metal_save.log > /dev/null
-	@grep "^metal_save:" $(2)/logs/metal_save.log || { echo "metal_save did not finish, see $(2)/logs/metal_save.log"; rm -f $$@; exit 1; }
-	@echo "metal_route $$$$(( $$$$(date +%s) - $$$$(cat $(2)/logs/metal_route.start) )) s" | tee -a $(2)/logs/times.txt
+	$(PYTHON_EXE) flow/metal_compare.py $(1).def $(2)/final.def $(2)/metal_nets.txt | tee $(2)/reports/metal_compare.txt
+	@echo "metal $$$$(( $$$$(date +%s) - $$$$(cat $(2)/logs/metal.start) )) s" | tee -a $(2)/logs/times.txt
 
-# side-area antenna check of the result, as for the base
-$(2)/antenna.ok: $(2)/final.odb flow/antenna_check.tcl
-	ANTENNA_DEF=$(2)/final.def ANTENNA_REPORT=$(2)/reports/antenna_check.txt \
-	  $(VIEW_RUN) flow/antenna_check.tcl 2>&1 | tee $(2)/logs/antenna_check.log > /dev/null
+# the last round's side-area antenna check must be clean
+$(2)/antenna.ok: $(2)/final.odb
 	@grep "^antenna check: 0 nets$$$$" $(2)/logs/antenna_check.log || { echo "antenna faults, see $(2)/logs/antenna_check.log"; exit 1; }
 	touch $$@
 
@@ -133,8 +127,8 @@ $(eval $(call metal_patch_rule,$(RUN)/$(FINAL_STAGE),$(METAL_RUN)))
 $(eval $(call metal_patch_rule,$(ECO_FINAL),$(ECO_METAL_RUN)))
 
 .PHONY: metal-patch eco-metal-patch metal-gds eco-metal-gds metal-netlist eco-metal-netlist
-metal-patch: $(METAL_RUN)/metal_patch.odb
-eco-metal-patch: $(ECO_METAL_RUN)/metal_patch.odb
+metal-patch: $(METAL_RUN)/final.odb
+eco-metal-patch: $(ECO_METAL_RUN)/final.odb
 metal-gds: $(METAL_RUN)/final.gds
 eco-metal-gds: $(ECO_METAL_RUN)/final.gds
 metal-netlist: $(METAL_RUN)/final.v

@@ -1,4 +1,4 @@
-# Metal-only change: rewire free spares by a gate-level patch, no cell added
+# Metal-only change: rewire free spares by a gate-level patch and route the changed nets, no cell added
 source flow/common.tcl
 load_stage
 
@@ -58,6 +58,11 @@ proc register {name} {
     dict get $registers $name
 }
 
+proc inst_name {inst} {
+    if {[string match dry_* $inst]} { return $inst }
+    plain [$inst getName]
+}
+
 proc pin_net {inst pin} {
     if {[string match dry_* $inst]} { return "dry_net" }
     set net [[$inst findITerm $pin] getNet]
@@ -103,14 +108,14 @@ proc free {inst} {
 # nearest free spare of a kind (any drive) within reach of a point
 set taken {}
 set used {}
-proc take {kind point cluster} {
+proc take {kind point cluster {drive {\d+}}} {
     global block reach taken used dry
     if {$dry} { return [dry_cell $kind $point $cluster] }
     lassign $point x y
     set best ""
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![regexp "^spare_($cluster)_\\d+_${kind}_\\d+\$" $name]} continue
+        if {![regexp "^spare_($cluster)_\\d+_${kind}_($drive)\$" $name]} continue
         if {[dict exists $taken $name] || ![free $inst]} continue
         lassign [center $inst] spare_x spare_y
         set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
@@ -163,6 +168,53 @@ proc take_each {kind points cluster} {
         lappend result $inst
     }
     return $result
+}
+
+# An inverting stage from the nearest free gate that can serve as one, with
+# its other inputs retied high through its own tie cell where low will not
+# do: a nand2 (B high), an a21oi (A2 high, B1 low), an o21ai (B1 high, A2
+# low) or an xor2 (B high), at drive 2 or more. A nor2 would do with its
+# inputs as they are, but its pull-up is too weak for a long wire. Returns
+# the cell with its input and output pins.
+set inverting {inv {A Y {}} nand2 {A Y B} a21oi {A1 Y A2} o21ai {A1 Y B1} xor2 {A X B}}
+proc take_inverter {point cluster} {
+    global block dry inverting
+    if {$dry} { return [list [dry_cell inv $point $cluster] A Y] }
+    set best ""
+    dict for {kind use} $inverting {
+        if {[catch {take $kind $point $cluster {[2-9]|1[0-9]}} inst]} continue
+        lassign [center $inst] x y
+        set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+        if {$best ne ""} {
+            if {$distance >= [lindex $best 1]} { release $inst; continue }
+            release [lindex $best 0]
+        }
+        set best [list $inst $distance $use]
+    }
+    if {$best eq ""} { error "metal: no free inverting spare of cluster $cluster within $::env(SPARE_REACH) um" }
+    lassign $best inst distance use
+    lassign $use input output high_pins
+    foreach pin $high_pins {
+        set low [[$inst findITerm $pin] getNet]
+        set high_name [regsub {_LO$} [$low getName] _HI]
+        set high [$block findNet $high_name]
+        if {$high eq "NULL"} {
+            set tie [$block findInst [regsub {_HI$} $high_name ""]]
+            set high [new_net $high_name]
+            connect $tie HI $high
+        }
+        connect $inst $pin $high
+    }
+    return [list $inst $input $output]
+}
+
+# gives back a spare that take handed out and the caller did not use
+proc release {inst} {
+    global taken used
+    dict unset taken [$inst getName]
+    set index [lsearch -exact -index 0 $used [$inst getName]]
+    set used [lreplace $used $index $index]
+    $inst setDoNotTouch 1
 }
 
 # every net that gains or loses a pin is routed again
@@ -218,6 +270,12 @@ proc gate_of {flop} {
     }
 }
 
+if {!$dry} {
+    foreach {layer adjust} $::env(ROUTE_ADJUST) {
+        set_global_routing_layer_adjustment $layer $adjust
+    }
+    global_route -start_incremental
+}
 source $::env(METAL_PATCH)
 
 if {$dry} {
@@ -295,12 +353,77 @@ set handle [open $::env(METAL_NETS) w]
 puts $handle [join $nets "\n"]
 close $handle
 
+puts "metal: [llength $used] spares used, [llength $nets] nets to route"
+global_route -end_incremental
+
+# Clock nets are held: their wires become special wires, which the router
+# never moves, and are taken off again before the DEF is written, so that
+# the clock nets come back from the base layers' own DEF.
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+set held {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || !([$net getSigType] eq "CLOCK" || [string match *clk* [$net getName]])} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set special [odb::dbSWire_create $net ROUTED]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            odb::dbSBox_create $special $via {*}[$shape getViaXY] NONE
+        } else {
+            odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+    }
+    odb::dbWire_destroy $wire
+    $net setSpecial
+    lappend held [$net getName]
+}
+set handle [open $::env(STAGE_OUTPUT).clocks w]
+puts $handle [join $held "\n"]
+close $handle
+
+# Only the changed nets lack wires, so the router routes them and moves
+# other wires only where they are in the way. A call that leaves violations
+# is followed by another. METAL_ROUTE_OPTIONS may ask it to cure antennas by
+# metal alone, since no cell may be added.
+set cells [llength [$block getInsts]]
+for {set call 1} {$call <= 3} {incr call} {
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -output_drc $::env(REPORTS)/metal.drc.rpt -verbose 1 {*}$::env(METAL_ROUTE_OPTIONS)
+    set handle [open $::env(REPORTS)/metal.drc.rpt]
+    set markers [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+    puts "metal: router call $call, $markers violations"
+    if {!$markers} break
+}
+if {[llength [$block getInsts]] != $cells} {
+    error "metal: the router changed the cell count from $cells to [llength [$block getInsts]]"
+}
+set antennas 0
+set handle [open $::env(STAGE_OUTPUT).antenna w]
+foreach name $nets {
+    set faults [check_antennas -net $name]
+    if {$faults} { puts $handle $name }
+    incr antennas $faults
+}
+close $handle
+puts "metal: $markers router violations, $antennas antenna violations, [llength $held] clock nets held"
+foreach name $held {
+    set net [$block findNet $name]
+    foreach special [$net getSWires] { odb::dbSWire_destroy $special }
+    $net clearSpecial
+}
+
 # The DEF carries no dont_touch, so its cells are listed for the database
-# that is read back after routing.
+# that is read back.
 set handle [open $::env(STAGE_OUTPUT).dont_touch w]
 foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch]} { puts $handle [$inst getName] }
 }
 close $handle
-puts "metal: [llength $used] spares used, [llength $nets] nets to route"
-save_stage
+write_def $::env(STAGE_OUTPUT).def
+if {$markers || $antennas} { error "metal: the changed nets are not clean" }
+puts "stage $::env(STAGE) done"

@@ -1,4 +1,4 @@
-# Spliced DEF of a metal-only change, read back as the stage's database
+# DEF of a metal-only change, read back as the stage's database
 source flow/common.tcl
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)

@@ -179,8 +179,5 @@ export SPARE_REACH = 400
 export SPARE_NEEDS = nand2 1 nor2 1 inv 1 a21oi 1 o21ai 1 mux2 1 xor2 1 buf 1 dlygate4sd3 1 diode 1 sdfrtp 1
 export METAL_PATCH = eco/marker_gates.tcl
 export METAL_CHANNEL = 3
-# Signal nets with a wire within METAL_SOFT_WINDOW um of a changed pin may
-# be moved aside by the router; every other net is held.
 METAL_ROUNDS = 6
-export METAL_SOFT_WINDOW = all
 METAL_SETTINGS = SPARE_REACH METAL_PATCH METAL_CHANNEL

@@ -1,19 +1,19 @@
 name,figure,value
 concentrator,bench_link_busy_permille,1000
-concentrator,cell_area_um2,523851
+concentrator,cell_area_um2,539143
 concentrator,core_area_um2,5.5962e+06
 concentrator,die_area_um2,5.72351e+06
-concentrator,excepted_endpoints,5976
+concentrator,excepted_endpoints,5974
 concentrator,exceptions,8
-concentrator,hold_slack_ns,0.13761
-concentrator,logic_power_mw,44.1472
+concentrator,hold_slack_ns,0.103358
+concentrator,logic_power_mw,45.1429
 concentrator,max_delays_ns,62.475
 concentrator,period_ns,12.475
-concentrator,power_mw,127.746
-concentrator,setup_slack_ns,0.42631
+concentrator,power_mw,128.742
+concentrator,setup_slack_ns,0.107956
 concentrator,synth_cells,25872
-concentrator,timed_endpoints,36381
-concentrator,wire_length_um,5.49133e+06
+concentrator,timed_endpoints,36276
+concentrator,wire_length_um,5.56446e+06
 concentrator_eco,bench_link_busy_permille,1000
 concentrator_eco,cell_area_um2,532034
 concentrator_eco,core_area_um2,5.5962e+06

@@ -196,18 +196,19 @@ reason = "the functional ECO of the hysteresis revision removes dead gates, uses
 except = [
     "_23231_", "_23236_", "_23313_", "_23314_", "_23315_", "_23334_",
     "_23335_", "_23338_", "_23339_", "_23388_", "_23389_", "_23440_",
-    "_23441_", "_23442_", "_23443_", "_23444_", "_23445_", "_23446_",
-    "_23447_", "_23511_", "_23517_", "_23520_", "_23571_", "_23572_",
-    "_23573_", "_23574_", "_23575_", "_23576_", "_23577_", "_23578_",
-    "_23579_", "_23631_", "_23632_", "_23635_", "_23636_", "_23637_",
-    "_23638_", "_23639_", "_23641_", "_23642_", "_23643_", "_37252_",
-    "load_slew20130", "load_slew20131", "load_slew38451", "rebuffer10034", "rebuffer10458", "rebuffer10459",
-    "rebuffer10473", "rebuffer10485", "rebuffer10975", "rebuffer11123", "rebuffer11126", "rebuffer1336",
-    "rebuffer16412", "rebuffer16427", "rebuffer20901", "rebuffer23749", "rebuffer23750", "rebuffer29575",
-    "rebuffer8830", "remap26991", "remap26992", "remap27531", "remap27584", "remap27585",
-    "remap27586", "remap27611", "remap27633", "remap27634", "remap29102", "remap29103",
-    "remap29104", "remap29195", "remap30391", "remap30392", "remap30398", "remap30399",
-    "remap30400", "remap30433", "remap30435", "remap32962", "remap32963", "remap32994",
-    "remap32995", "remap33013", "remap33014", "remap33015", "remap33027",
+    "_23441_", "_23442_", "_23443_", "_23444_", "_23447_", "_23511_",
+    "_23512_", "_23517_", "_23520_", "_23571_", "_23572_", "_23573_",
+    "_23574_", "_23575_", "_23576_", "_23577_", "_23578_", "_23579_",
+    "_23631_", "_23632_", "_23637_", "_23638_", "_23641_", "_37252_",
+    "load_slew20160", "rebuffer10458", "rebuffer10459", "rebuffer10473", "rebuffer10485", "rebuffer16412",
+    "rebuffer16427", "rebuffer20935", "rebuffer23515", "rebuffer23830", "rebuffer23831", "rebuffer39878",
+    "rebuffer39879", "rebuffer39905", "rebuffer39906", "rebuffer8830", "remap28115", "remap28116",
+    "remap28917", "remap28918", "remap28928", "remap28934", "remap30908", "remap30909",
+    "remap30910", "remap30911", "remap30912", "remap30913", "remap31002", "remap31005",
+    "remap31006", "remap31008", "remap31009", "remap32462", "remap32542", "remap32543",
+    "remap33903", "remap33904", "remap34891", "remap35095", "remap35097", "remap35130",
+    "remap35131", "remap40803", "remap40804", "remap41442", "_24022_", "_24132_",
+    "_24144_", "_24145_", "_24151_", "load_slew18107", "rebuffer20387", "rebuffer25452",
+    "remap30601", "spare_adm_18_conb_1",
     "u_config_regs.hysteresis*", "u_config_regs.pending_hysteresis*",
 ]

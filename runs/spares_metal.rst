@@ -1,0 +1,81 @@
+Spare cells and the metal-only marker change
+============================================
+
+Release 1.2 lays both revisions out again with spares across the die and
+then makes the orbit marker's occupancy change in metal alone. The spare
+plan is in the specification (section Spare cells). This record keeps the
+runs that decided the flow, in the order they ran. Loop figures are the
+admission loop's slack to ``occupancy`` and to ``level`` at ss on the flow's
+own max-RC extraction (``flow/eco_timing.tcl``), not on sign-off parasitics.
+
+Where the spares go
+-------------------
+
+The first layout fixed every module in the floorplan, as the 1.1 strip was.
+Global placement then read -4.50 ns (1.1: -2.06) and global route -0.94 ns
+(1.1: +0.39), on level and offset broadcasts into the slots. The modules and
+the clusters now follow global placement and are legalized among the placed
+cells. A second cause showed in the floorplan DEF: the strip's tie cells
+took the flops first, so the strip's nets differed from 1.1's. With ties in
+the order of placement the floorplan is that of 1.1 but for the names, and
+global placement gives -2.06 ns again, equal to 1.1.
+
+=========================================  ==========  =================  =================
+occupancy cluster, rest as planned         global      base loop          revision loop
+                                           route WNS   occupancy / level  occupancy / level
+=========================================  ==========  =================  =================
+release 1.1 (no spares but the strip)      +0.393      +2.538 / +2.581    +1.493 / +0.572
+68 cells east of the register, inside      -0.02       +1.761 / +2.315    +1.072 / +0.282
+admission_control
+13 flops, 2 gates, 2 diodes west of it     -0.279      +1.859 / +2.399    +1.462 / -0.041
+no occupancy cluster                       -0.372      +1.466 / +1.870    not run
+=========================================  ==========  =================  =================
+
+The loop moves by about 0.5 ns from one legalization of the spares to the
+next, and not in step with the cluster beside the register, so the cluster
+was not its cause. The worst path to ``occupancy`` now starts at the
+crossbar's ``half_packed`` registers, whose clock leaf comes 0.5 ns after
+that of ``occupancy``. The base keeps the 13-flop cluster west of the
+register. Its loop misses the 2.0 ns that the base was to keep, and the
+revision's loop misses its 1.1 figure; no fix was tried.
+
+Adding a buffer beside each occupancy flop, 8 more buffers at the output
+register and 4 more in each channel cluster left the base at -0.539 ns after
+the antenna stage: the recovery path from ``u_clk_reset.stage2`` to
+``u_formatter.buffer_head`` runs through 55 repair buffers (12 ns). Those
+buffers were taken out again and the base is the one of the row above.
+
+Routing the change
+------------------
+
+The first stage routed the changed nets in a scratch session with every
+other net held as special wiring and spliced them into the patched DEF.
+
+====================================================  =======================================
+held nets                                             result of the first rounds
+====================================================  =======================================
+all (buffer beside each snapshot flop)                2 spare pins unreachable, then 16 shorts
+all (snapshot flop drives the channel repeater)       5 shorts in admission_control, 7 antenna
+all, plus the held nets within 2 um of each marker    646 violations after releasing 33 nets
+every net beyond 3 um of a changed pin                0 after 4 rounds of 10 min on one base,
+                                                      1,625 on the next
+clock nets only                                       0, but new nets ran up to 2.9 mm for
+                                                      0.7 mm (no global routes for the rest)
+====================================================  =======================================
+
+The stage now routes in the session of the patch, on the base's own global
+routes: the patch runs inside an incremental global route, and the router
+routes the changed nets and moves other signal wires only where they are in
+the way. Clock nets are held as special wiring during routing and take their
+wires back from the base's DEF; ``flow/metal_compare.py`` fails if a clock
+net moved. The router's cure of antennas by metal bridges alone could not
+clear faults on met4, which has no layer above it for signals, so a net with
+an antenna fault gets a spare diode in the next round.
+
+Electrical checks on the first clean route showed the snapshot flops and
+weak gates driving the 0.5 to 0.8 mm runs (110 slew and 14 capacitance
+faults at max RC), and 0.26 ns lost on the reset recovery paths into
+admission_control from the snapshot's 13 reset pins on that leaf. The patch
+now puts an inverting stage of drive 2 beside each snapshot flop and another
+near the output register, and takes each snapshot flop's reset from the
+nearby clk reset net with the most recovery slack.
