@@ -282,9 +282,10 @@ R26. Its cases use the figures of the release 1.1 layouts.
      - Spares sized from dry runs of five classes of late change on the
        1.1 layout, a mux2 beside each output flop and a pool of gates and
        buffers there.
-     - ``make spare-report`` on both base-layer layouts (70 free mux2 within
-       reach of the output register), and the metal stage's own count of
-       cells, which must stay the same.
+     - ``make spare-report`` on the base layers (70 free mux2 within reach
+       of the output register), and sign-off's frozen check on both marker
+       layouts of 8a6843b (0 cells added). Open: the buffers and the flop
+       drive that the change needed were short (``runs/spares_metal.rst``).
    * - R23
      - The hysteresis ECO's mapping needs cells that a metal change cannot
        add: it puts a cell only into a spare of its own type and adds repair
@@ -294,9 +295,9 @@ R26. Its cases use the figures of the release 1.1 layouts.
      - The marker patch is written at gate level on the spare kinds
        (``eco/marker_gates.tcl``), matched to free spares of a kind at any
        drive by distance, with no repair step.
-     - The metal stage's log (every patch cell in a spare) and sign-off's
-       frozen check with ``base_layers``, and equivalence with the marker
-       RTL.
+     - Sign-off's frozen check with ``base_layers`` (7 of 7, 0 cells added,
+       removed or moved) and equiv with the marker RTL (6 of 6), on both
+       marker layouts of 8a6843b.
    * - R24
      - The occupancy tap and the run across the SRAM row have no buffers:
        a millimetre on a weak flop costs the loop 0.5 to 1.4 ns, and the run
@@ -305,9 +306,10 @@ R26. Its cases use the figures of the release 1.1 layouts.
      - A flip-flop and a buffer beside each occupancy bit, repeaters where
        the wire crosses the SRAM row and buffers beside the output
        register; those clusters are kept out of the hysteresis ECO.
-     - Loop timing on sign-off parasitics for both metal layouts against
-       their base layers (``make marker-scripts``) and sign-off's slew
-       check on the new nets.
+     - Loop timing on sign-off parasitics: the base marker layout loses
+       0.020 ns (+2.160 to +2.159 ns). Open: sign-off's slew check fails on
+       the new nets (84 pins at ss), and the revision's marker loop is not
+       measured yet.
    * - R25
      - Chained spare flops break the hysteresis ECO, which disconnected
        every pin of a spare flop it took, the scan input and output
@@ -316,17 +318,18 @@ R26. Its cases use the figures of the release 1.1 layouts.
      - One naming rule for spares in every script; a taken spare flop keeps
        its clock, scan enable, scan input and its place in the chain, and
        only its data, reset and functional loads change.
-     - Scan shift on the revision's base layers (``make eco-scan-sim``).
-       On these layouts the ECO takes no spare flop, so the kept links are
-       not exercised by a run.
+     - Scan shift on the revision's base layers (``make eco-scan-sim``,
+       7,809 bits). On these layouts the ECO takes no spare flop, so the
+       kept links are not exercised by a run.
    * - R26
      - A module clock gate with every input tied stops the chains in
        shift.
      - serious
      - The gate's test enable is ``scan_en``; only GATE is tied.
-     - Scan shift on the base layers and the planted fault of a module
-       gate's test enable tied low (``spare_gate_blocked``), which the
-       scan shift must catch.
+     - Scan shift on the base layers (7,797 bits) and the planted fault of a
+       module gate's test enable tied low (``spare_gate_blocked``), caught
+       (2,194 bits wrong). Sign-off leaves the links from those flops
+       untimed; ``make spare-shift-timing`` times them with scan_en free.
 
 Noted without a change: the power check adds the 6 mW of each SRAM to what its
 typical Liberty already charges (about 4.4 mW), so the IR drop figure is

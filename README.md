@@ -48,6 +48,44 @@ release run of 8c3bc2f, and the SRAM part that the logic power leaves
 out, with the power and IR drop as a whole, rests on the SRAM's typical-only
 model and is an estimate.
 
+## Release 1.2, in progress
+
+Release 1.2 lays both revisions out again with spare cells across the die
+(the base layers, specification section Spare cells) and then adds the
+orbit marker's occupancy (section Occupancy in the orbit marker) in metal
+only, on each revision's routed database. It is not released: the base
+layers and the metal layouts are built from committed files, but none of
+the four is signed off yet. Figures below come from whole sign-off runs of
+the base layers and partial runs (`--only frozen,equiv,rtl,slack,
+electrical,structure,routing,placement`) of the metal layouts, all built
+from the flow of the commit that adds this section; the record is
+`runs/spares_metal.rst`.
+
+| figure | 1.1 base | 1.2 base layers | 1.2 base, marker in metal | 1.2 revision layers | 1.2 revision, marker in metal |
+|---|---|---|---|---|---|
+| sign-off | PASS | FAIL: 1 slew pin, 60 spare chain links (pending) | partial: electrical fails (84 slew pins) | FAIL: clock slew at tt, spare chain links (pending) | partial: electrical fails (92 slew pins) |
+| setup / hold, worst corner | +0.426 / +0.138 ns | +0.108 / +0.103 ns | +0.109 / +0.103 ns | see the record | +0.092 / +0.095 ns |
+| logic power / clock power | 44.15 / 14.03 mW | 45.14 / 15.06 mW | -- | -- | -- |
+| placed cells, of them spares | 47,072, 63 | 49,406, 1,110 besides ties | 49,406 | -- | 50,780 |
+| spares the change uses | -- | -- | 85 | -- | 85 |
+| cells added, removed, moved | -- | -- | 0, 0, 0 | -- | 0, 0, 0 |
+| nets rerouted | -- | -- | 1,474 (168 changed) | -- | 1,870 (168 changed) |
+| admission loop to `occupancy` / `level`, ss, sign-off parasitics | +2.745 / +2.697 ns | +2.160 / +2.563 ns | +2.159 / +2.543 ns (loses 0.020) | see the record | -- |
+| equivalence with the marker RTL | -- | -- | proved | -- | proved |
+| frozen: base layers, pins, outline, clock tree, met5, via4 | -- | -- | unchanged | -- | unchanged |
+
+The metal stage (`make metal-gds`, `make eco-metal-gds`) maps the marker's
+logic difference onto free spares by kind at any drive and by distance
+(`eco/marker_gates.tcl`), routes only the changed nets on the base's own
+global routes with the clock nets held, adds no cell and runs no repair.
+Where the spares fell short is the finding of this round: the snapshot
+flops (drive 1) and the inverting stages that the modules offer are too
+weak for the runs across the SRAM row, which gives the slew and
+capacitance faults above. Strong flops, hold muxes and buffers beside the
+occupancy register and 16 buffers at the output register were tried in a
+rebuilt base, whose reset recovery path then missed by 0.029 ns; that
+revision of the plan is recorded and not kept.
+
 ## Targets and results
 
 Every figure below is from the release run of 8c3bc2f unless the source
