@@ -64,13 +64,13 @@ from the flow of the commit that adds this section; the record is
 | figure | 1.1 base | 1.2 base layers | 1.2 base, marker in metal | 1.2 revision layers | 1.2 revision, marker in metal |
 |---|---|---|---|---|---|
 | sign-off | PASS | FAIL: 1 slew pin, 60 spare chain links (pending) | partial: electrical fails (84 slew pins) | FAIL: clock slew at tt, spare chain links (pending) | partial: electrical fails (92 slew pins) |
-| setup / hold, worst corner | +0.426 / +0.138 ns | +0.108 / +0.103 ns | +0.109 / +0.103 ns | see the record | +0.092 / +0.095 ns |
-| logic power / clock power | 44.15 / 14.03 mW | 45.14 / 15.06 mW | -- | -- | -- |
-| placed cells, of them spares | 47,072, 63 | 49,406, 1,110 besides ties | 49,406 | -- | 50,780 |
-| spares the change uses | -- | -- | 85 | -- | 85 |
-| cells added, removed, moved | -- | -- | 0, 0, 0 | -- | 0, 0, 0 |
+| setup / hold, worst corner | +0.426 / +0.138 ns | +0.108 / +0.103 ns | +0.109 / +0.103 ns | +0.091 / +0.094 ns | +0.092 / +0.095 ns |
+| logic power / clock power | 44.15 / 14.03 mW | 45.14 / 15.06 mW | -- | 45.65 / 15.11 mW | -- |
+| placed cells, of them spares | 47,072, 63 | 49,406, 1,110 besides ties | 49,406 | 50,780 | 50,780 |
+| spares the change uses | -- | -- | 85 | 0 of the strip | 85 |
+| cells added, removed, moved | -- | -- | 0, 0, 0 | 1,450, 82, 10 | 0, 0, 0 |
 | nets rerouted | -- | -- | 1,474 (168 changed) | -- | 1,870 (168 changed) |
-| admission loop to `occupancy` / `level`, ss, sign-off parasitics | +2.745 / +2.697 ns | +2.160 / +2.563 ns | +2.159 / +2.543 ns (loses 0.020) | see the record | -- |
+| admission loop to `occupancy` / `level`, ss, sign-off parasitics | +2.745 / +2.697 ns | +2.160 / +2.563 ns | +2.159 / +2.543 ns (loses 0.020) | +1.740 / +0.301 ns (1.1: +1.614 / +0.812) | not measured |
 | equivalence with the marker RTL | -- | -- | proved | -- | proved |
 | frozen: base layers, pins, outline, clock tree, met5, via4 | -- | -- | unchanged | -- | unchanged |
 
@@ -136,9 +136,39 @@ routed base, the hand-off views of both revisions (`make handoff`), the
 project's own scan shift, reset-from-X, clock and floorplan checks (the
 floorplan check now on both revisions), the global route's overflow report,
 power by cell class and unit (`make power-classes`), and releases 1.0 and
-1.1. `signoff/pending` is empty.
+1.1. For release 1.2: the marker change's specification, interface, RTL,
+model and bench patches (both revisions' benches pass, and the new parts
+fail on the RTL without the change), the spare cells and their report, the
+metal stage with its own checks, and layouts of all four configurations.
 
-Open, and known weaknesses that stand:
+Open for release 1.2, each in `signoff/pending` with its figure:
+
+- No 1.2 layout is signed off. The base layers fail on one slew pin
+  (0.771 ns against 0.75 ns on a repeater of the clk reset tree), and the
+  revision's layers on clock slew at tt (18 pins up to 157.8 ps on the leaf
+  of the ECO's new flops).
+- The revision's admission loop keeps +0.301 ns to `level` on the 1.2 base
+  layers, below its 1.1 figure of +0.812 ns. The loop moves by about 0.5 ns
+  from one legalization of the spares to the next (`runs/spares_metal.rst`).
+- Sign-off leaves the 60 chain links from spare flops behind a tied-off
+  module gate untimed in both modes. It is listed as a fault of the
+  command, and `make spare-shift-timing` times them with `scan_en` free.
+- The marker layouts keep every cell, the clock tree and met5 (sign-off's
+  frozen check) and are equivalent to the marker RTL, but fail the slew and
+  capacitance limits on 84 and 92 pins: the spares near the occupancy
+  register and the output register are too weak for the runs across the
+  SRAM row. A revised spare plan (strong flops, hold muxes, more buffers)
+  lost 0.029 ns on a reset recovery path in its rebuilt base and was not
+  carried on (`runs/spares_metal.rst`).
+- The marker change reroutes 1,306 and 1,702 nets beside the 168 that it
+  changes: with every other net held, the router could not finish in the
+  admission region, so only clock nets are held.
+- The hysteresis ECO takes no spare flop on these layouts, so its kept
+  chain links are not exercised; the 1.2 hand-off views, the clean-checkout
+  `make signoff` of all four layouts and the release runs have not been
+  made.
+
+Open from release 1.1, and known weaknesses that stand:
 
 - The clock power (14.03 mW) and the routed clk skew (0.559 ns at ss) miss
   the specification's aims of 12.5 mW and 0.35 ns. The spine saved 2 mW
@@ -197,18 +227,30 @@ trace on its patched copy, and the early sign-off on the placed layout.
 merged GDS in `build/`, one stage at a time with a saved database; a stage is
 redone only when the content of its inputs or settings changes. `make
 eco-gds` builds the hysteresis revision on that layout in `build/eco/`.
-`make signoff` runs the sign-off command on the base and then the project's
-own checks on its final netlist (scan shift, reset from X, admission trace
-and latency, clock report, floorplan and scan check), and then builds the
-revision and does the same for it (`signoff/concentrator_eco.toml`, `make
-eco-scripts`, which include the revision's floorplan and scan check and
-the global route's overflow report); after each whole run `make
-power-classes` splits its power by cell class and unit, and last, `make
+`make metal-gds` and `make eco-metal-gds` make the marker change in metal on
+each of them (`build/metal/`, `build/eco_metal/`), and `make
+marker-scripts MARKER=base` or `MARKER=eco` runs the project's own checks
+on the result. `make spare-report` counts the free spares of a layout by
+unit and cluster, `make spare-dry-runs SPARE_DRY_LAYOUT=...` lists what each
+class of late change asks for, and `make spare-shift-timing` times the
+chain links from gated spare flops.
+`make signoff` builds the four layouts of release 1.2 (the base layers,
+the hysteresis revision on them, and the marker change in metal on each),
+runs the sign-off command on all four side by side, `SIGNOFF_JOBS` at a
+time (`signoff/concentrator.toml`, `concentrator_eco.toml`,
+`concentrator_metal.toml`, `concentrator_eco_metal.toml`), splits each
+run's power by cell class and unit (`make power-classes`), and then runs
+the project's own checks of each (scan shift, reset from X, admission
+trace and latency, clock report, floorplan and scan check, spare report
+and shift timing; for the revision also the overflow report and
+equivalence with its RTL; for the marker layouts equivalence with the
+marker RTL and the loop against their base layers); `make
 eco-timing-signoff` gives the admission loop's slack in both revisions on
-the ss parasitics of those two runs. With `SIGNOFF_FLAGS=--release` both
-whole runs apply the release bars. `make handoff` writes the views for chip integration (GDS,
-LEF abstract, netlist, constraints, and Liberty and SPEF at ss and ff) of
-both revisions to `build/handoff/`; `doc/integration.rst` describes them.
+the ss parasitics of their runs. With `SIGNOFF_FLAGS=--release` every
+whole run applies the release bars. `make handoff` writes the views for chip
+integration (GDS, LEF abstract, netlist, constraints, and Liberty and SPEF at
+ss and ff) of both base-layer revisions to `build/handoff/`;
+`doc/integration.rst` describes them.
 
 ## Where things are
 
