@@ -414,7 +414,10 @@ foreach inst [$block getInsts] {
     if {$scd eq "NULL" || [$scd getNet] eq "NULL"} continue
     dict set anchors $inst [flop_kind $inst]
 }
+# One new flop a clock leaf at most: six new flops on one leaf took its
+# clock slew to 158 ps at tt, over the 150 ps limit.
 set used_anchors {}
+set used_leaves {}
 foreach entry $new_flops {
     lassign $entry inst sibling
     set kind [flop_kind $sibling]
@@ -422,6 +425,8 @@ foreach entry $new_flops {
     set best ""
     dict for {anchor anchor_kind} $anchors {
         if {$anchor_kind ne $kind || [dict exists $used_anchors $anchor]} continue
+        set leaf [[$anchor findITerm CLK] getNet]
+        if {$leaf ne "NULL" && [dict exists $used_leaves [$leaf getName]] && ![dict exists $chained_spares $inst]} continue
         lassign [center $anchor] anchor_x anchor_y
         set distance [expr {abs($anchor_x - $x) + abs($anchor_y - $y)}]
         if {$best eq "" || $distance < [lindex $best 1]} {
@@ -448,6 +453,7 @@ foreach entry $new_flops {
         continue
     }
     dict set used_anchors $anchor 1
+    dict set used_leaves [[[$anchor findITerm CLK] getNet] getName] 1
     # A new flop in no spare is put beside its anchor, so that its clock
     # branch stays short; the data wires take the distance instead.
     if {[lsearch -exact $new_cells $inst] >= 0} {

@@ -207,8 +207,10 @@ except = [
     "remap30910", "remap30911", "remap30912", "remap30913", "remap31002", "remap31005",
     "remap31006", "remap31008", "remap31009", "remap32462", "remap32542", "remap32543",
     "remap33903", "remap33904", "remap34891", "remap35095", "remap35097", "remap35130",
-    "remap35131", "remap40803", "remap40804", "remap41442", "_24022_", "_24132_",
-    "_24144_", "_24145_", "_24151_", "load_slew18107", "rebuffer20387", "rebuffer25452",
-    "remap30601", "spare_adm_18_conb_1",
+    "remap35131", "remap40803", "remap40804", "remap41442", "_20700_", "_20723_",
+    "_23481_", "_24014_", "_24015_", "_24144_", "rebuffer31152", "rebuffer31238",
+    "rebuffer38289", "rebuffer38314", "rebuffer38512", "rebuffer38603", "rebuffer39041", "rebuffer5585",
+    "remap26949", "remap27254", "remap27681", "remap27844", "remap29954", "remap32189",
+    "remap34626", "remap34632", "remap40122", "remap40674", "remap41403", "spare_adm_18_conb_1",
     "u_config_regs.hysteresis*", "u_config_regs.pending_hysteresis*",
 ]

@@ -73,6 +73,7 @@ from the flow of the commit that adds this section; the record is
 | admission loop to `occupancy` / `level`, ss, sign-off parasitics | +2.745 / +2.697 ns | +2.160 / +2.563 ns | +2.159 / +2.543 ns (loses 0.020) | +1.740 / +0.301 ns (1.1: +1.614 / +0.812) | not measured |
 | equivalence with the marker RTL | -- | -- | proved | -- | proved |
 | frozen: base layers, pins, outline, clock tree, met5, via4 | -- | -- | unchanged | -- | unchanged |
+| global route overflow, adjusted / raw | 16,465 / 0 gcells | 16,538 / 0 gcells (router's own count: 16,578 edges, all with free tracks) | routes only the changed nets on the base's grid | not comparable (ECO's incremental grid) | as for the base |
 
 The metal stage (`make metal-gds`, `make eco-metal-gds`) maps the marker's
 logic difference onto free spares by kind at any drive and by distance
@@ -111,7 +112,7 @@ extracted parasitics, hold at ss, tt and ff.
 | outline | 4:1 core at 46%, die at most 5,724,000 um2 | 4,749.96 x 1,204.96 um die (5,723,512 um2) | the same outline, pins and grid | sign-off goals |
 | scan | eight chains, 20 MHz | 7 clk chains of 1,018 to 1,019 flops, 1 pclk chain of 53; shift of 7,694 bits passes | 7 clk chains of 1,018 to 1,024 flops (within the 13 a revision of 12 new flops may differ by), 1 pclk chain of 53; shift of 7,706 bits passes | floorplan and scan check, scan shift simulation |
 | signal layers | met1 to met4, met5 grid only | met1 to met4 | met1 to met4 | sign-off routing |
-| global route overflow, adjusted / raw | reported | 16,465 / 0 gcells | 0 / 0 gcells | `make route-overflow` |
+| global route overflow, adjusted / raw | reported | 16,465 / 0 gcells (the router's own last count: 16,472 gcell edges over the adjusted capacity, all with free tracks) | 0 / 0 gcells on the ECO's incremental grid, which holds only the nets that the ECO routes again, so it cannot be compared with the base's figure (the router's own last count in the ECO: 68 edges, all with free tracks) | `make route-overflow`, router logs |
 | static IR drop | 3% per rail | 2.46% (estimate) | 2.46% (estimate) | sign-off ir |
 | DRC, LVS and antennas | clean | 0 DRC markers, LVS clean, no antenna fault | 0 DRC markers, LVS clean, no antenna fault | sign-off drc, lvs, antenna |
 | equivalence | proved | final netlist with the synthesized one; synthesized and stitched netlists with the RTL | final netlist with the synthesized one and with the patched RTL | sign-off equiv; `make equiv-synth equiv`, `make eco-equiv` |
