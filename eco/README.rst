@@ -229,3 +229,26 @@ see no port behaviour that could show either of them.
   synchronized request, long before the next pclk edge (100 ns against
   12.475 ns). A difference would need the address to change within that
   window, which APB does not allow and which the bench cannot place.
+
+Orbit marker occupancy in metal
+-------------------------------
+
+The marker change of release 1.2 stands beside the hysteresis patches:
+``marker_rtl.patch`` adds ``orbit_occupancy`` to link_formatter,
+``marker_model.patch`` and ``marker_bench.patch`` carry it into the model
+and the bench (``tb/README.rst``, section Orbit marker occupancy). The base
+marker revision applies them to the base sources (``make metal-src``), and
+the hysteresis marker revision applies the hysteresis patches first and the
+marker patches on top (``make eco-metal-src``); ``metal_design.json`` and
+``eco_metal_design.json`` describe the two.
+
+In the layout the change is ``marker_gates.tcl``, a gate-level patch on the
+spare kinds that ``flow/metal_patch.tcl`` maps onto free spares of each
+revision's routed database: a spare flop beside each occupancy bit holds
+the snapshot, its module gate opens on ``orbit_f``, and a mux beside each
+output register bit of the marker's field puts the snapshot in when the slot
+carries a marker, selected by two nand2 from the framing registers. The old
+D input of those bits is 0 whenever the mux selects the snapshot, because a
+marker's bits 28:16 were zero, so the mux stands in for an OR. Equivalence
+of each marker layout's netlist with its resynthesized RTL is sign-off's
+equiv check.

@@ -78,6 +78,7 @@ $(2)/final.odb: $(2)/sums/metal_patch.sum flow/metal_compare.py flow/metal_clock
 	  if grep -q "^stage metal_patch done" $$$$log; then \
 	    $(PYTHON_EXE) flow/metal_clocks.py $(1).def $(2)/metal_patch.def $(2)/metal_patch.clocks $(2)/metal_clocks.def || exit 1; \
 	    STAGE=metal_save STAGE_INPUT=$(2)/metal_clocks.def STAGE_OUTPUT=$(2)/final METAL_DONT_TOUCH=$(2)/metal_patch.dont_touch \
+	      METAL_PROPERTIES=$(2)/metal_patch.properties \
 	      $(PNR_RUN) flow/metal_save.tcl > $(2)/logs/metal_save.log 2>&1; \
 	    grep "^metal_save:" $(2)/logs/metal_save.log || { echo "metal_save did not finish, see $(2)/logs/metal_save.log"; exit 1; }; \
 	    ANTENNA_DEF=$(2)/final.def ANTENNA_REPORT=$(2)/reports/antenna_check.txt \

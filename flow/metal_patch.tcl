@@ -417,6 +417,16 @@ foreach name $held {
     $net clearSpecial
 }
 
+# The DEF carries no properties, so the floorplan's own areas go beside it
+# for the database that is read back.
+set handle [open $::env(STAGE_OUTPUT).properties w]
+foreach name {floorplan_cell_area floorplan_macro_area} {
+    set property [odb::dbDoubleProperty_find $block $name]
+    if {$property eq "NULL"} { error "metal: the base layers hold no $name" }
+    puts $handle "$name [$property getValue]"
+}
+close $handle
+
 # The DEF carries no dont_touch, so its cells are listed for the database
 # that is read back.
 set handle [open $::env(STAGE_OUTPUT).dont_touch w]

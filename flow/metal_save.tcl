@@ -16,6 +16,11 @@ foreach name [split [read $file] "\n"] {
     $inst setDoNotTouch 1
 }
 close $file
+set file [open $::env(METAL_PROPERTIES)]
+foreach {name value} [read $file] {
+    odb::dbDoubleProperty_create $block $name $value
+}
+close $file
 save_stage
 
 # The DEF written from the database must be the spliced one. Only the order
