@@ -29,3 +29,16 @@ concentrator_eco,setup_slack_ns,0.090873
 concentrator_eco,synth_cells,26226
 concentrator_eco,timed_endpoints,36348
 concentrator_eco,wire_length_um,5.67306e+06
+concentrator_metal,cell_area_um2,539143
+concentrator_metal,core_area_um2,5.5962e+06
+concentrator_metal,die_area_um2,5.72351e+06
+concentrator_metal,excepted_endpoints,6000
+concentrator_metal,exceptions,8
+concentrator_metal,hold_slack_ns,0.103369
+concentrator_metal,logic_power_mw,45.2078
+concentrator_metal,max_delays_ns,62.475
+concentrator_metal,period_ns,12.475
+concentrator_metal,power_mw,128.807
+concentrator_metal,setup_slack_ns,0.109278
+concentrator_metal,synth_cells,26110
+concentrator_metal,wire_length_um,5.58887e+06
