@@ -131,3 +131,23 @@ reset recovery path (``u_clk_reset.stage2`` to ``g_lane[6].u_lane.sel1``),
 and +1.163 / +1.507 ns on the loop at max RC, so it was not carried on; the
 reset tree's chain of about 55 repair buffers is where such a rebuild
 loses.
+
+The revision's clock slew
+-------------------------
+
+The revision's whole run on these base layers failed sign-off's clock slew
+at tt: 18 pins up to 157.8 ps against 150 ps, on the leaf that took six of
+the ECO's new ``pending_hysteresis`` flops beside one slot's threshold
+copies. The ECO now puts at most one new flop on a clock leaf (e197e2e). The
+six went to three slots' leaves instead, 187 to 293 um from their siblings,
+and the partial run of the rebuilt revision passed clocks (16 of 17, the
+one fail being the pending row that no longer had anything under it),
+slack (setup +0.075 ns, hold +0.091 ns), electrical and frozen. The ECO
+added 1,388 cells, removed 82 and moved 26, and the loop to ``level`` read
++0.201 ns at max RC, against -0.041 ns before.
+
+On that revision the marker change used the same 85 spares, moved 1,709
+other nets, kept every cell and the clock nets, and is equivalent to its
+RTL; its own scan shift (7,809 bits), reset from X, trace, equivalence and
+floorplan and scan checks pass, and its partial sign-off leaves only
+electrical open (87 slew and 7 capacitance faults).

@@ -56,21 +56,23 @@ orbit marker's occupancy (section Occupancy in the orbit marker) in metal
 only, on each revision's routed database. It is not released: the base
 layers and the metal layouts are built from committed files, but none of
 the four is signed off yet. Figures below come from whole sign-off runs of
-the base layers and partial runs (`--only frozen,equiv,rtl,slack,
-electrical,structure,routing,placement`) of the metal layouts, all built
-from the flow of the commit that adds this section; the record is
+the base layers, the revision and the base marker layout, and a partial run
+(`--only frozen,equiv,rtl,slack,electrical,structure,routing,placement`) of
+the revision's marker layout. The base layers and the base marker layout
+were built by the flow of 8a6843b, the revision and its marker layout by
+that of e197e2e (one new flop a clock leaf); the record is
 `runs/spares_metal.rst`.
 
 | figure | 1.1 base | 1.2 base layers | 1.2 base, marker in metal | 1.2 revision layers | 1.2 revision, marker in metal |
 |---|---|---|---|---|---|
-| sign-off | PASS | FAIL: 1 slew pin, 60 spare chain links (pending) | partial: electrical fails (84 slew pins) | FAIL: clock slew at tt, spare chain links (pending) | partial: electrical fails (92 slew pins) |
-| setup / hold, worst corner | +0.426 / +0.138 ns | +0.108 / +0.103 ns | +0.109 / +0.103 ns | +0.091 / +0.094 ns | +0.092 / +0.095 ns |
-| logic power / clock power | 44.15 / 14.03 mW | 45.14 / 15.06 mW | -- | 45.65 / 15.11 mW | -- |
-| placed cells, of them spares | 47,072, 63 | 49,406, 1,110 besides ties | 49,406 | 50,780 | 50,780 |
+| sign-off | PASS | FAIL: 1 slew pin (pending); spare chain links open | 29 passed; electrical and spare chain links open; record written by a later run | 29 passed and faults 5 of 5 in a run of its own; spare chain links open | partial: electrical open (87 slew pins) |
+| setup / hold, worst corner | +0.426 / +0.138 ns | +0.108 / +0.103 ns | +0.109 / +0.103 ns | +0.075 / +0.091 ns | +0.075 / +0.090 ns |
+| logic power / clock power | 44.15 / 14.03 mW | 45.14 / 15.06 mW | 45.21 / 15.08 mW | 45.62 / 15.12 mW | -- |
+| placed cells, of them spares | 47,072, 63 | 49,406, 1,110 besides ties | 49,406 | 50,712 | 50,712 |
 | spares the change uses | -- | -- | 85 | 0 of the strip | 85 |
-| cells added, removed, moved | -- | -- | 0, 0, 0 | 1,450, 82, 10 | 0, 0, 0 |
-| nets rerouted | -- | -- | 1,474 (168 changed) | -- | 1,870 (168 changed) |
-| admission loop to `occupancy` / `level`, ss, sign-off parasitics | +2.745 / +2.697 ns | +2.160 / +2.563 ns | +2.159 / +2.543 ns (loses 0.020) | +1.740 / +0.301 ns (1.1: +1.614 / +0.812) | not measured |
+| cells added, removed, moved | -- | -- | 0, 0, 0 | 1,377, 82, 26 (sign-off frozen) | 0, 0, 0 |
+| nets rerouted | -- | -- | 1,474 (168 changed) | -- | 1,866 (168 changed) |
+| admission loop to `occupancy` / `level`, ss, sign-off parasitics | +2.745 / +2.697 ns | +2.160 / +2.563 ns | +2.159 / +2.543 ns (loses 0.020) | +1.820 / +0.527 ns (1.1: +1.614 / +0.812) | not measured |
 | equivalence with the marker RTL | -- | -- | proved | -- | proved |
 | frozen: base layers, pins, outline, clock tree, met5, via4 | -- | -- | unchanged | -- | unchanged |
 | global route overflow, adjusted / raw | 16,465 / 0 gcells | 16,538 / 0 gcells (router's own count: 16,578 edges, all with free tracks) | routes only the changed nets on the base's grid | not comparable (ECO's incremental grid) | as for the base |
@@ -145,10 +147,11 @@ metal stage with its own checks, and layouts of all four configurations.
 Open for release 1.2, each in `signoff/pending` with its figure:
 
 - No 1.2 layout is signed off. The base layers fail on one slew pin
-  (0.771 ns against 0.75 ns on a repeater of the clk reset tree), and the
-  revision's layers on clock slew at tt (18 pins up to 157.8 ps on the leaf
-  of the ECO's new flops).
-- The revision's admission loop keeps +0.301 ns to `level` on the 1.2 base
+  (0.771 ns against 0.75 ns on a repeater of the clk reset tree). The
+  revision's layers passed every check but the spare chain links below
+  once the ECO put at most one new flop on a clock leaf (its faults check
+  ran in a run of its own, because the first lacked the base netlist).
+- The revision's admission loop keeps +0.527 ns to `level` on the 1.2 base
   layers, below its 1.1 figure of +0.812 ns. The loop moves by about 0.5 ns
   from one legalization of the spares to the next (`runs/spares_metal.rst`).
 - Sign-off leaves the 60 chain links from spare flops behind a tied-off
@@ -156,12 +159,12 @@ Open for release 1.2, each in `signoff/pending` with its figure:
   command, and `make spare-shift-timing` times them with `scan_en` free.
 - The marker layouts keep every cell, the clock tree and met5 (sign-off's
   frozen check) and are equivalent to the marker RTL, but fail the slew and
-  capacitance limits on 84 and 92 pins: the spares near the occupancy
+  capacitance limits on 84 and 87 pins: the spares near the occupancy
   register and the output register are too weak for the runs across the
   SRAM row. A revised spare plan (strong flops, hold muxes, more buffers)
   lost 0.029 ns on a reset recovery path in its rebuilt base and was not
   carried on (`runs/spares_metal.rst`).
-- The marker change reroutes 1,306 and 1,702 nets beside the 168 that it
+- The marker change reroutes 1,306 and 1,698 nets beside the 168 that it
   changes: with every other net held, the router could not finish in the
   admission region, so only clock nets are held.
 - The hysteresis ECO takes no spare flop on these layouts, so its kept
