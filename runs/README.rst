@@ -35,8 +35,9 @@ release 1.1 ECO     8c3bc2f   release       +0.42   0.00     +0.14  0/0       0 
 1.2 fixed modules   9a60489+  global route  -0.94   --       --     --        --   --          spares_metal.rst
 1.2 base layers     8a6843b   signoff       +0.11   0.00     +0.10  16,538/0  0    --          spares_metal.rst
 1.2 revision        8a6843b   signoff       +0.09   0.00     +0.09  --        0    --          spares_metal.rst
-1.2 base marker     8a6843b   signoff part  +0.11   0.00     +0.10  --        --   --          spares_metal.rst
-1.2 revision mark.  8a6843b   signoff part  +0.09   0.00     +0.09  --        --   --          spares_metal.rst
+1.2 revision, leaf  e197e2e   signoff       +0.08   0.00     +0.09  --        0    --          spares_metal.rst
+1.2 base marker     8a6843b   signoff       +0.11   0.00     +0.10  --        0    --          spares_metal.rst
+1.2 revision mark.  e197e2e   signoff part  +0.08   0.00     +0.09  --        --   --          spares_metal.rst
 1.2 ungated spares  8a6843b+  antenna_eco   -0.03   -0.05    +0.13  --        --   --          spares_metal.rst
 ==================  ========  ============  ======  =======  =====  ========  ===  ==========  ===========================
 
