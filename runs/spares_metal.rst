@@ -144,7 +144,12 @@ and the partial run of the rebuilt revision passed clocks (16 of 17, the
 one fail being the pending row that no longer had anything under it),
 slack (setup +0.075 ns, hold +0.091 ns), electrical and frozen. The ECO
 added 1,388 cells, removed 82 and moved 26, and the loop to ``level`` read
-+0.201 ns at max RC, against -0.041 ns before.
++0.201 ns at max RC, against -0.041 ns before. Its whole run then passed 29
+checks, clocks, DRC and LVS among them, with only the spare chain links
+open; the faults check errored there because the scratch copy that ran it
+lacked the base netlist, and passed 5 of 5 in a run of its own with it. On
+that run's ss parasitics the loop keeps +1.820 ns to ``occupancy`` and
++0.527 ns to ``level``, still short of the +0.812 ns of release 1.1.
 
 On that revision the marker change used the same 85 spares, moved 1,709
 other nets, kept every cell and the clock nets, and is equivalent to its
