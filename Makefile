@@ -82,9 +82,10 @@ $(SYNTH_NETLIST): $(SUMS)/synth.sum
 	@echo "synth $$(( $$(date +%s) - $$(cat $(LOGS)/synth.start) )) s" | tee -a $(LOGS)/times.txt
 
 # layout stages, each from the database before it
+STAGE_SCRIPTS_place_detail = flow/reset_tree.tcl
 define layout_stage
 $(SUMS)/$(1).sum: $(2) FORCE
-	$$(call content_sum,$(2) flow/$(1).tcl $(FLOW_COMMON),$(3) $(COMMON_SETTINGS) PNR_VERSION)
+	$$(call content_sum,$(2) flow/$(1).tcl $(FLOW_COMMON) $(STAGE_SCRIPTS_$(1)),$(3) $(COMMON_SETTINGS) PNR_VERSION)
 
 $(RUN)/$(1).odb: $(SUMS)/$(1).sum
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -343,3 +344,4 @@ $(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(RUN)/$(FINAL_STAGE).odb flow/handoff.tcl c
 	@grep -q "^wrote $@" $(LOGS)/handoff_$*.log || { echo "no $* view, see $(LOGS)/handoff_$*.log"; rm -f $@; exit 1; }
 include flow/eco.mk
 include flow/metal.mk
+include flow/reset.mk

@@ -556,6 +556,29 @@ arrival of the clk registers, and the port registers must stay within
 0.5 ns of it. The clock's power is aimed at 12.5 mW and its routed skew at
 0.35 ns at ss.
 
+Reset tree. The clk reset leaves the synchronizer (``u_clk_reset``) at the
+west edge and reaches about 2,860 reset and set pins over the whole die. It is
+built like the clock, after placement and before timing repair, and repair
+leaves it alone. A trunk runs from the synchronizer's mux to a spine 30 um
+above the SRAM row, with one buf_16 node over each lane column, chained from
+west to east. Beside each spine node a column node feeds the north and lane
+bands and a row node at mid-row in the channel on the read strip's side of
+the SRAM, which feeds the strip and south bands. Each band of a column has one
+driver, which feeds at most six leaf buffers directly or through branch
+buffers, and each leaf drives at most 16 sinks within 250 um. No net of the
+tree runs much beyond 600 um. Since nothing repairs the tree later, its
+drivers are sized on the placement estimate to 0.5 ns of slew at ss and 60%
+of their capacitance limit. That leaves a reserve below the routed margins
+(0.625 ns at ss on max-RC extraction, 85% of the limit) for the routing and
+for the pins that the hysteresis ECO (12 flops) and a metal change (13 flops
+and about 300 um of wire) add. With 13 to 15 levels from the synchronizer to
+the farthest pin, the tree takes about 5 ns at ss, against the 12 ns that
+the repair chain of the first 1.2 build took. The aims are a recovery slack
+of at least 4.0 ns at ss and a removal slack of at least 0.1 ns at ff on
+every clk reset pin, with the tree's slew and load within the routed margins,
+and ``make reset-report`` checks them on every layout. The presetn tree of
+the bridge has 25 pins and is left to repair, and the report covers it alike.
+
 Spare cells
 -----------
 

@@ -114,7 +114,10 @@ foreach fault $faults {
         set inst [odb::dbInst_create $block $diode "antenna_eco_${net_name}_$index"]
         $inst setLocation [$box xMin] [$box yMin]
         $inst setPlacementStatus PLACED
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
         [$inst findITerm DIODE] connect $net
+        $net setDoNotTouch $held
         lappend placed $inst
     }
     lappend touched $net

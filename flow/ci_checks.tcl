@@ -32,57 +32,16 @@ if {![file readable $log_file]} {
     }
 }
 
-# Unconstrained endpoints and the rest of check_setup. The spare flops
-# behind a tied-off module gate have no clock here, so neither their own
-# scan inputs nor the scan inputs and outputs that their chain links reach
-# are timed; those links are
-# timed in shift with scan_en free once the layout is routed (make
-# spare-shift-timing), so they are counted and not failed. The headers that
+# Unconstrained endpoints and the rest of check_setup. The headers that
 # count each kind of item are left out, since every item is judged.
-proc gated_spare {inst} {
-    if {![string match spare_* [$inst getName]] || ![regexp {__s?df} [[$inst getMaster] getName]]} { return 0 }
-    set clock [[$inst findITerm CLK] getNet]
-    expr {$clock ne "NULL" && [string match spare_*_gclk* [$clock getName]]}
-}
-proc from_gated_spare {item} {
-    set block [ord::get_db_block]
-    if {[regexp {^(.*)/(CLK|SCD)$} $item -> inst_name pin]} {
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} { return 0 }
-        if {$pin eq "CLK" || [gated_spare $inst]} { return [gated_spare $inst] }
-        set net [[$inst findITerm SCD] getNet]
-    } else {
-        set bterm [$block findBTerm $item]
-        if {$bterm eq "NULL"} { return 0 }
-        set net [$bterm getNet]
-    }
-    while {$net ne "NULL"} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq ""} { return 0 }
-        if {[regexp {__s?df} [[$driver getMaster] getName]]} { return [gated_spare $driver] }
-        set input [$driver findITerm A]
-        if {$input eq "NULL" || ![regexp {__(buf|dlygate|clkbuf)} [[$driver getMaster] getName]]} { return 0 }
-        set net [$input getNet]
-    }
-    return 0
-}
 with_output_to_variable setup_text {
     check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 }
-set spare_items 0
 foreach line [split [string trim $setup_text] "\n"] {
     set line [string trim $line]
     if {$line eq "" || [regexp {^Warning: There (is|are) [0-9]+ } $line]} continue
-    if {[from_gated_spare [string map {\\ ""} $line]]} {
-        incr spare_items
-        continue
-    }
     fail "check_setup: $line"
 }
-puts "ci checks: $spare_items clock pins, scan inputs and scan outputs of gated spare flops left to the routed shift timing"
 
 # macros: placed and fixed, inside the core, on the grid, apart
 set core [$block getCoreArea]

@@ -158,3 +158,24 @@ proc repair_routed_setup {stage} {
         }
     }
 }
+
+# The clk reset tree's cells and nets are dont_touch, so that repair leaves
+# them alone. A script that connects to them lifts this for its edit.
+proc reset_tree_objects {} {
+    set objects {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clk_reset_tree_* [$inst getName]]} continue
+        lappend objects $inst
+        foreach pin {A X} {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net ne "NULL"} { lappend objects $net }
+        }
+    }
+    lsort -unique $objects
+}
+
+proc hold_reset_tree {flag} {
+    foreach object [reset_tree_objects] {
+        $object setDoNotTouch $flag
+    }
+}

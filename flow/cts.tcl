@@ -316,6 +316,41 @@ lassign [balance [dict values $taps] $::env(CTS_DELAY_STEP)] count means
 puts "cts: taps at [spread $means] at ss with $count delay cells"
 set_dont_touch [dict values $taps]
 
+# Useful skew on the admission loop. Its paths end at the occupancy and
+# level registers, while the paths that these start have several ns to spare
+# (the worst, occupancy to the lanes' write strobes, kept 2.46 ns at max RC
+# on the second 1.2 build, and level 8.0 ns). Behind the tap the loop's
+# launch and capture leaves split at once, so 5% derating on five levels
+# each costs the loop some 0.7 ns. Each register group of CTS_LOOP_SKEW gets
+# that many CTS_DELAY_CELL cells between its leaf and its clock pins, level
+# more than occupancy, since occupancy starts the worst paths to level.
+set skewed {}
+foreach {pattern count} $::env(CTS_LOOP_SKEW) {
+    set by_leaf {}
+    set glob "[string map {[ \\[ ] \\]} $pattern]*"
+    foreach inst [$block getInsts] {
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || ![string match $glob [string map {\\ ""} [$inst getName]]]} continue
+        dict lappend by_leaf [[$clock getNet] getName] [get_pins [$inst getName]/CLK]
+    }
+    if {![dict size $by_leaf]} {
+        error "cts: no registers $pattern for the loop's skew"
+    }
+    dict for {leaf pins} $by_leaf {
+        set name [regsub -all {[^A-Za-z0-9]+} [string trimright $pattern {*[]}] _]
+        set net $leaf
+        for {set k 0} {$k < $count} {incr k} {
+            lassign [pin_location [lindex $pins 0]] x y
+            set buffer [place_buffer $::env(CTS_DELAY_CELL) $net $pins $x $y clk_loop_${name}_[llength $skewed]]
+            lappend skewed $buffer
+            set net [get_name [get_nets -of_objects [lindex $pins 0]]]
+        }
+    }
+}
+set_dont_touch $skewed
+detailed_placement
+puts "cts: [llength $skewed] delay cells ahead of the loop's registers"
+
 # Port budgets count from the built tree, so the constraints are read again.
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement

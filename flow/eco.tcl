@@ -10,15 +10,23 @@ set db [ord::get_db]
 # Every connection change goes through here, so that the nets to route again
 # are known.
 set touched {}
+# The clk reset tree's nets are dont_touch, which refuses the edit, so the
+# flag is lifted for the edit alone.
 proc attach {iterm net} {
     global touched
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         dict set touched [$old getName] 1
+        set held [$old isDoNotTouch]
+        $old setDoNotTouch 0
         $iterm disconnect
+        $old setDoNotTouch $held
     }
     if {$net ne "NULL"} {
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
         $iterm connect $net
+        $net setDoNotTouch $held
         dict set touched [$net getName] 1
     }
 }
@@ -168,7 +176,7 @@ foreach entry $eco_registers {
 # on.
 proc kept {inst} {
     set master [[$inst getMaster] getName]
-    if {[string match spare_* [$inst getName]] || [$inst isBlock] || [regexp {__(tapvpwrvgnd|diode|clk|s?e?df|dl[xr]|s?dlclkp)} $master]} {
+    if {[string match spare_* [$inst getName]] || [string match clk_reset_tree_* [$inst getName]] || [$inst isBlock] || [regexp {__(tapvpwrvgnd|diode|clk|s?e?df|dl[xr]|s?dlclkp)} $master]} {
         return 1
     }
     foreach iterm [$inst getITerms] {
@@ -288,23 +296,38 @@ proc relax {cells start} {
 set start [center [dict get $by_register [lindex $eco_registers 0 0]]]
 relax $new_cells $start
 
-# A new cell, flop or gate, moves into a spare of its own cell only within
-# ECO_SPARE_REACH, the nearest pairs first, and a flop in a spare takes the
-# register's name. A spare further away would add wire to the admission loop,
-# and a spare flop far from every clock leaf of its kind hung a long branch on
-# one: ten clock pins went over the 150 ps slew limit at tt.
-set reach [dbu $::env(ECO_SPARE_REACH)]
+# A new gate moves into a spare of its own cell only within
+# ECO_SPARE_REACH, the nearest pairs first, since a spare further away would
+# add wire to the admission loop. A new flop takes a free spare flop of its
+# kind at any drive and distance, and the register's name. The strip's flops
+# hang on the loop's own clock tap, while new flops put beside a sibling far
+# off went onto slots' leaves 187 to 293 um away.
+proc spare_kind {master} {
+    if {[regexp {^(sky130_fd_sc_hd__s?e?df[a-z]+)_\d+$} $master -> kind]} { return $kind }
+    return $master
+}
+set kinds {}
+dict for {master spares} $free_spares {
+    dict lappend kinds [spare_kind $master] {*}$spares
+}
 set pairs {}
 foreach inst $new_cells {
     set master [[$inst getMaster] getName]
-    if {![dict exists $free_spares $master]} continue
+    set kind [spare_kind $master]
+    if {![dict exists $kinds $kind]} continue
+    set reach [expr {$kind eq $master ? [dbu $::env(ECO_SPARE_REACH)] : inf}]
     lassign [center $inst] x y
-    foreach spare [dict get $free_spares $master] {
+    set nearest ""
+    foreach spare [dict get $kinds $kind] {
         lassign [center $spare] spare_x spare_y
         set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
         if {$distance <= $reach} {
             lappend pairs [list $distance $inst $spare]
         }
+        if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    if {$kind ne $master} {
+        puts [format "eco: %s starts %.0f um from the nearest spare flop" [string map {\\ ""} [$inst getName]] [um $nearest]]
     }
 }
 set used_spares {}
@@ -416,8 +439,11 @@ foreach inst [$block getInsts] {
 }
 # One new flop a clock leaf at most: six new flops on one leaf took its
 # clock slew to 158 ps at tt, over the 150 ps limit.
+# A reset net of the tree takes at most ECO_RESET_LOADS new flops, within
+# the reserve that its driver was sized with.
 set used_anchors {}
 set used_leaves {}
+set reset_uses {}
 foreach entry $new_flops {
     lassign $entry inst sibling
     set kind [flop_kind $sibling]
@@ -427,6 +453,9 @@ foreach entry $new_flops {
         if {$anchor_kind ne $kind || [dict exists $used_anchors $anchor]} continue
         set leaf [[$anchor findITerm CLK] getNet]
         if {$leaf ne "NULL" && [dict exists $used_leaves [$leaf getName]] && ![dict exists $chained_spares $inst]} continue
+        set reset [$anchor findITerm RESET_B]
+        if {$reset ne "NULL" && [$reset getNet] ne "NULL" && [dict exists $reset_uses [[$reset getNet] getName]]
+            && [dict get $reset_uses [[$reset getNet] getName]] >= $::env(ECO_RESET_LOADS)} continue
         lassign [center $anchor] anchor_x anchor_y
         set distance [expr {abs($anchor_x - $x) + abs($anchor_y - $y)}]
         if {$best eq "" || $distance < [lindex $best 1]} {
@@ -437,6 +466,10 @@ foreach entry $new_flops {
         error "eco: no flop of the base like [$sibling getName] for [$inst getName]"
     }
     set anchor [lindex $best 0]
+    set reset [$anchor findITerm RESET_B]
+    if {$reset ne "NULL" && [$reset getNet] ne "NULL"} {
+        dict incr reset_uses [[$reset getNet] getName]
+    }
 
     # a spare flop takes only its reset from the anchor
     if {[dict exists $chained_spares $inst]} {
@@ -575,6 +608,7 @@ proc repair_new_cells {} {
     repair_timing -hold -hold_margin -0.001 -skip_cell_moves
     unset_dont_touch [get_cells $base_cells]
     unset_dont_touch [get_nets $base_nets]
+    hold_reset_tree 1
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }

@@ -57,7 +57,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/global_route.congestion.rpt
 
 # antennas
+# Diodes may join the clk reset tree's nets, so its hold is lifted meanwhile.
+hold_reset_tree 0
 repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+hold_reset_tree 1
 
 # slew after timing and antenna repair
 # Setup repair resizes thousands of cells after the slew repair above, and
@@ -70,7 +73,9 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 read_sdc $::env(SDC_FILE)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/global_route.congestion.rpt
+hold_reset_tree 0
 repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+hold_reset_tree 1
 
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS)/global_route.antenna.txt

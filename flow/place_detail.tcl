@@ -10,6 +10,10 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 estimate_parasitics -placement
 report_stage_timing place_detail_before_repair
 
+# clk reset tree, ahead of repair
+source flow/reset_tree.tcl
+build_reset_tree
+
 # Every switching port gets its own buffer; repair then sizes the nets, the
 # scan enable tree among them, against slew, capacitance and fanout.
 buffer_ports -inputs -outputs

@@ -50,18 +50,21 @@ export ADMISSION_REGION = 160 120
 export SLOT_DEPTH = 50
 export LANE_DEPTH = 80
 # Spares, sized in the specification (section Floorplan, spare cells). The
-# strip beside admission_control serves the hysteresis change. A module
-# stands at each of SPARE_COLUMNS places in the south band and at each share
-# of the north band's height, and beside each read strip; channel clusters
-# stand in the channels east of SPARE_CHANNELS.
-export SPARE_CELLS = nand2_2 8 nor2_2 8 inv_2 8 a21oi_2 6 o21ai_0 6 mux2_2 4 xor2_2 4 buf_4 4 sdfrtp_1 8
-export SPARE_MODULE = nand2_2 2 nor2_2 2 inv_2 2 a21oi_2 1 o21ai_2 1 mux2_2 2 xor2_2 1 buf_4 2 \
+# strip beside admission_control serves the hysteresis change, whose twelve
+# new flops take its flops on the loop's clock tap. A module stands at each
+# of SPARE_COLUMNS places in the south band and at each share of the north
+# band's height, and beside each read strip. Repeater clusters stand in the
+# channels east of SPARE_CHANNELS at each share of the SRAM row's height, a
+# pitch that a buf_4 drives well inside the slew margin at ss.
+export SPARE_CELLS = nand2_2 8 nor2_2 8 inv_2 8 a21oi_2 6 o21ai_0 6 mux2_2 4 xor2_2 4 buf_4 4 sdfrtp_1 16
+export SPARE_MODULE = nand2_2 2 nor2_2 2 inv_2 2 a21oi_2 1 o21ai_2 1 mux2_2 2 xor2_2 1 buf_4 2 buf_8 1 \
     dlygate4sd3_1 1 diode_2 2 sdfrtp_1 2
 export SPARE_GATE_CELL = sdlclkp_1
 export SPARE_MODULE_WIDTH = 40
 export SPARE_COLUMNS = 11
 export SPARE_NORTH_ROWS = 0.3 0.75
-export SPARE_CHANNEL = buf_4 8 buf_8 2 inv_2 2 dlygate4sd3_1 2 diode_2 4
+export SPARE_CHANNEL = buf_4 12 buf_8 4 inv_2 2 dlygate4sd3_1 2 diode_2 4
+export SPARE_CHANNEL_SHARES = 0.25 0.5 0.75
 export SPARE_CHANNELS = 2 3 4
 FLOORPLAN_SETTINGS = DIE_AREA CORE_AREA SOUTH_BAND NORTH_BAND_MIN MACRO_HALO MACRO_TOP_PITCH \
     MACRO_TOP_OFFSET READ_STRIP TAP_DISTANCE PIN_LAYER_NORTH_SOUTH PIN_LAYER_WEST LINK_PIN_PITCH ADMISSION_REGION SLOT_DEPTH LANE_DEPTH SPARE_CELLS
@@ -78,12 +81,14 @@ PDN_SETTINGS = PDN_RAIL_WIDTH PDN_M4_WIDTH PDN_M4_PITCH PDN_M5_WIDTH PDN_M5_PITC
 # scan
 export SCAN_CLK_CHAINS = 7
 # Spare clusters placed after global placement: cells beside each bit of the
-# occupancy and link output registers, and a pool at their centroid.
-export SPARE_ADMISSION_BIT = sdfrtp_1 1
-export SPARE_ADMISSION_POOL = diode_2 2
+# occupancy and link output registers, and a pool at their centroid. A
+# snapshot of occupancy starts a long leg across the SRAM row, so its flops
+# are of drive 4.
+export SPARE_ADMISSION_BIT = sdfrtp_4 1
+export SPARE_ADMISSION_POOL = buf_4 4 buf_8 2 diode_2 2
 export SPARE_LINK_BIT = mux2_2 1
-export SPARE_LINK_POOL = nand2_2 4 nor2_2 4 inv_2 4 a21oi_2 2 o21ai_2 2 xor2_2 2 buf_4 8 dlygate4sd3_1 4 diode_2 4
-SCAN_SETTINGS = SCAN_CLK_CHAINS SPARE_MODULE SPARE_COLUMNS SPARE_NORTH_ROWS SPARE_CHANNEL SPARE_CHANNELS SOUTH_BAND MACRO_HALO READ_STRIP SPARE_GATE_CELL SPARE_MODULE_WIDTH SPARE_ADMISSION_BIT SPARE_ADMISSION_POOL SPARE_LINK_BIT SPARE_LINK_POOL
+export SPARE_LINK_POOL = nand2_2 4 nor2_2 4 inv_2 4 a21oi_2 2 o21ai_2 2 xor2_2 2 buf_4 16 buf_8 4 dlygate4sd3_1 4 diode_2 4
+SCAN_SETTINGS = SCAN_CLK_CHAINS SPARE_MODULE SPARE_COLUMNS SPARE_NORTH_ROWS SPARE_CHANNEL SPARE_CHANNEL_SHARES SPARE_CHANNELS SOUTH_BAND MACRO_HALO READ_STRIP SPARE_GATE_CELL SPARE_MODULE_WIDTH SPARE_ADMISSION_BIT SPARE_ADMISSION_POOL SPARE_LINK_BIT SPARE_LINK_POOL
 
 # placement
 export MIN_ROUTING_LAYER = met1
@@ -92,7 +97,24 @@ export PLACE_DENSITY = 0.55
 export PLACE_SEED = 1
 export PORT_BUFFER = sky130_fd_sc_hd__buf_2
 export SRAM_DATA_BUFFER = sky130_fd_sc_hd__buf_8
-PLACE_SETTINGS = PLACE_DENSITY PLACE_SEED PORT_BUFFER SRAM_DATA_BUFFER
+# clk reset tree: trunk hops and spine in um, leaf clusters of at most
+# RESET_TREE_CLUSTER sinks and RESET_TREE_SPAN um of half-perimeter, at most
+# RESET_TREE_FANOUT leaves on a net. Drivers
+# are sized on the placement estimate to RESET_TREE_SLEW ns at ss and
+# RESET_TREE_CAP of their limit, below the routed margins (0.625 ns, 0.85),
+# so that routing at max RC and the pins of later changes still fit.
+export RESET_TREE_TRUNK_CELL = buf_16
+export RESET_TREE_BAND_CELL = buf_8
+export RESET_TREE_LEAF_CELL = buf_4
+export RESET_TREE_HOP = 600
+export RESET_TREE_SPINE_OFFSET = 30
+export RESET_TREE_CLUSTER = 16
+export RESET_TREE_FANOUT = 6
+export RESET_TREE_SPAN = 250
+export RESET_TREE_SLEW = 0.5
+export RESET_TREE_CAP = 0.6
+PLACE_SETTINGS = PLACE_DENSITY PLACE_SEED PORT_BUFFER SRAM_DATA_BUFFER RESET_TREE_TRUNK_CELL RESET_TREE_BAND_CELL \
+    RESET_TREE_LEAF_CELL RESET_TREE_HOP RESET_TREE_SPINE_OFFSET RESET_TREE_CLUSTER RESET_TREE_FANOUT RESET_TREE_SPAN RESET_TREE_SLEW RESET_TREE_CAP LANE_DEPTH MACRO_HALO
 
 # global-route estimate after placement
 export ROUTE_ADJUST = met1 0.45 met2 0.35 met3 0.1 met4 0.1
@@ -112,10 +134,11 @@ export CTS_DELAY_CELL = sky130_fd_sc_hd__clkbuf_2
 export CTS_DELAY_STEP = 0.12
 export CTS_DELAY_MOST = 8
 export CTS_MAX_SKEW = 0
-export CTS_LOOP_SINKS = u_admission.* u_config_regs.* u_formatter.drain*
+export CTS_LOOP_SINKS = u_admission.* u_config_regs.* u_formatter.drain* u_crossbar.half_packed* spare_hys_*
+export CTS_LOOP_SKEW = u_admission.occupancy[*] 3 u_admission.level[*] 12
 export HOLD_MARGIN = 0.15
 CTS_SETTINGS = CTS_TRUNK_CELL CTS_TRUNK_PITCH CTS_TRUNK_RULE CTS_SPINE_OFFSET CTS_GATE_DISTANCE \
-    CTS_DELAY_CELL CTS_DELAY_STEP CTS_DELAY_MOST CTS_MAX_SKEW CTS_LOOP_SINKS HOLD_MARGIN ROUTE_ADJUST
+    CTS_DELAY_CELL CTS_DELAY_STEP CTS_DELAY_MOST CTS_MAX_SKEW CTS_LOOP_SINKS CTS_LOOP_SKEW HOLD_MARGIN ROUTE_ADJUST
 
 # routing
 export SLEW_MARGIN = 20
@@ -156,9 +179,9 @@ export ECO_REGISTERS = u_admission.level[*] u_config_regs.pending_hysteresis[*] 
     u_apb_bridge.access_rdata[3] u_apb_bridge.access_rdata[4] u_apb_bridge.access_rdata[5]
 export ECO_SIBLINGS = u_config_regs.pending_hysteresis u_config_regs.pending_watermark1 \
     u_config_regs.hysteresis u_config_regs.watermark1
-# New flops take the spare flops first. A new gate takes a free spare of
-# its own cell only within this many um.
+# A new gate takes a free spare of its own cell only within this many um.
 export ECO_SPARE_REACH = 100
+export ECO_RESET_LOADS = 3
 # The hysteresis change takes spares from the strip beside admission_control
 # alone, and leaves the other clusters to later changes.
 export ECO_SPARE_CLUSTERS = hys
@@ -168,7 +191,7 @@ export ECO_MOVED_LIMIT = 300
 export ECO_LOOP_REGISTERS = u_admission.level*
 export ECO_LOOP_MARGIN = 1.0
 export CLK_SETUP_UNCERTAINTY = 0.35
-ECO_SETTINGS = ECO_REGISTERS ECO_SIBLINGS ECO_SPARE_REACH ECO_SPARE_CLUSTERS ECO_LOOP_REGISTERS ECO_LOOP_MARGIN CLK_SETUP_UNCERTAINTY
+ECO_SETTINGS = ECO_REGISTERS ECO_SIBLINGS ECO_SPARE_REACH ECO_RESET_LOADS ECO_SPARE_CLUSTERS ECO_LOOP_REGISTERS ECO_LOOP_MARGIN CLK_SETUP_UNCERTAINTY
 
 # metal-only change of release 1.2
 # A patch cell takes the nearest free spare of its kind within SPARE_REACH

@@ -172,7 +172,7 @@ proc spare_connect {cluster insts} {
                 $iterm connect [lindex $gate_nets [expr {$flop_index / 8}]]
             } elseif {$pin eq "CLK"} {
                 $iterm connect $clock_net
-            } elseif {$pin in {RESET_B SET_B}} {
+            } elseif {$pin in {RESET_B SET_B GATE}} {
                 $iterm connect $tie_net(HI)
             } else {
                 $iterm connect $tie_net(LO)
@@ -259,7 +259,7 @@ proc place_spare_beside {cluster pattern per_bit pool {side east}} {
 # Modules over the logic areas, after global placement: at SPARE_COLUMNS
 # places in the south band and at each share of the north band's height,
 # beside each read strip, and repeater clusters in the channels east of
-# SPARE_CHANNELS at a third and two thirds of the SRAM row's height. A
+# SPARE_CHANNELS at each of SPARE_CHANNEL_SHARES of the SRAM row's height. A
 # module moves up past admission_control and the hysteresis strip.
 proc place_spare_modules {} {
     set block [ord::get_db_block]
@@ -347,7 +347,8 @@ proc place_spare_modules {} {
     foreach k $::env(SPARE_CHANNELS) {
         set box [[lindex $srams $k] getBBox]
         set x [expr {[um [$box xMax]] + $halo + $strip + $width + 10}]
-        foreach share {0.33 0.67} part {a b} {
+        foreach share $::env(SPARE_CHANNEL_SHARES) part {a b c d e f} {
+            if {$share eq ""} break
             set y [expr {$row_bottom + $share * ($row_top - $row_bottom)}]
             lappend insts {*}[place_spare_cluster channel$k$part $::env(SPARE_CHANNEL) $x [expr {$x + $width}] $y PLACED]
         }
