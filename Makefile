@@ -301,6 +301,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	$(MAKE) --no-print-directory eco-scripts || status=1; \
 	$(MAKE) --no-print-directory eco-timing-signoff || status=1; \
+	$(MAKE) --no-print-directory reset-reports || status=1; \
 	$(MAKE) --no-print-directory marker-scripts MARKER=base || status=1; \
 	$(MAKE) --no-print-directory marker-scripts MARKER=eco || status=1; \
 	exit $$status

@@ -602,25 +602,33 @@ constant                           1 tie cell                             beside
 =================================  =====================================  ============================
 
 The plan follows from that. A module of common gates (2 nand2, 2 nor2,
-2 inv, 1 a21oi, 1 o21ai, 2 mux2, 1 xor2, 2 buf_4, 1 delay cell, 2 diodes and
-2 reset flip-flops behind a clock gate, with three tie cells) stands at 11
-places along the south band and at two heights of the north band, and beside
-each read strip. Denser clusters stand where the classes land: a mux2 beside
-each of the 64 link output flops with a pool of gates and 8 buffers, a
-flip-flop beside each occupancy bit, on the west side so that it takes no
-room inside admission_control, two clock gates and two diodes there, and
-repeater clusters (8 buf_4 and 2 buf_8 each) at a third and two thirds of
-the SRAM row's height in the channels east of SRAMs 2, 3 and 4. The 63-cell strip of 1.1
-stays east of admission_control for the hysteresis ECO, which takes only
-those spares. The clusters beside the registers are placed once global
-placement has put the registers, and every spare but the strip is legalized
-among the placed cells, so global placement is that of release 1.1.
+2 inv, 1 a21oi, 1 o21ai, 2 mux2, 1 xor2, 2 buf_4, 1 buf_8, 1 delay cell,
+2 diodes and 2 reset flip-flops behind a clock gate, with three tie cells)
+stands at 11 places along the south band and at two heights of the north
+band, and beside each read strip. Denser clusters stand where the classes
+land. A mux2 sits beside each of the 64 link output flops, with a pool of
+gates, 16 buf_4 and 4 buf_8 at their centroid. An sdfrtp_4 sits beside each
+occupancy bit, on the west side so that it takes no room inside
+admission_control, with two clock gates, 4 buf_4, 2 buf_8 and two diodes.
+Repeater clusters of 12 buf_4 and 4 buf_8 stand at a quarter, a half and
+three quarters of the SRAM row's height in the channels east of SRAMs 2, 3
+and 4, so that every long leg across the row starts and ends on a drive of
+4 or more and no leg is longer than about 230 um. The strip east of
+admission_control is kept for the hysteresis ECO, with 16 reset flip-flops
+on the loop's own clock tap, more than the 12 that the ECO adds, and the
+ECO takes its new flip-flops there. The clusters beside the registers are
+placed once global placement has put the registers, and every spare but the
+strip is legalized among the placed cells.
 
 Every spare is named ``spare_<cluster>_<n>_<cell>``. A cluster's flip-flops
-sit behind clock gates of their own, eight to a gate, whose GATE is tied low
-and whose test enable is ``scan_en``, so they shift in scan and take no
-clock until a metal change reties GATE. They are stitched into the chains
-like any flop. Every other input is tied through the cluster's tie cells.
+sit behind clock gates of their own, eight to a gate, whose GATE is tied high
+and whose test enable is ``scan_en``. The gate is open, so the flip-flops
+clock, shift and are timed in both modes, and a metal change reties GATE to
+its load enable, as the orbit marker's snapshot does. A gate tied low would
+be taken as off by the timer even in shift, which left the chain links behind
+it untimed. The open gates and about 100 more clock sinks cost some tenths of
+a milliwatt of clock power. The flip-flops are stitched into the chains like
+any flop. Every other input is tied through the cluster's tie cells.
 ``make spare-report`` counts the free spares by kind within 400 um of each
 unit's registers and by cluster, and fails when a unit lacks one of each
 common kind; a metal patch takes the nearest free spare of a kind within the

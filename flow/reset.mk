@@ -23,3 +23,18 @@ reset-report:
 	status=$$?; \
 	grep -q '^reset report: ' $$log || echo "reset report: FAIL (no result, see $$log)"; \
 	[ $$status = 0 ] && tail -n 1 $$log | grep -q '^reset report: PASS$$'
+
+# the four layouts of the release on their sign-off runs' parasitics
+RESET_LAYOUTS = $(DESIGN_TOP):$(RUN)/$(FINAL_STAGE).odb $(DESIGN_TOP)_eco:$(ECO_FINAL).odb \
+    $(DESIGN_TOP)_metal:$(METAL_RUN)/final.odb $(DESIGN_TOP)_eco_metal:$(ECO_METAL_RUN)/final.odb
+
+.PHONY: reset-reports
+reset-reports:
+	@status=0; \
+	for pair in $(RESET_LAYOUTS); do \
+	  name=$${pair%%:*}; layout=$${pair#*:}; spef=$(BUILD)/signoff/$$name/parasitics; \
+	  echo "$$name:"; \
+	  $(MAKE) --no-print-directory reset-report RESET_LAYOUT=$$layout RESET_SPEF=$$spef/ss_100C_1v60.spef \
+	    RESET_SPEF_FF=$$spef/ff_n40C_1v95.spef RESET_DIR=$(BUILD)/reset_report/$$name || status=1; \
+	done; \
+	exit $$status

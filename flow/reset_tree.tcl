@@ -1,12 +1,14 @@
 # clk reset distribution, built before timing repair and held out of it
 #
 # The reset of the clk domain leaves the synchronizer at the west edge and
-# reaches about 2,900 reset and set pins over the whole die. Left to repair,
-# it became a chain of about 55 buffers and 12 ns at ss. Here it is a tree:
-# a trunk from the synchronizer to a spine node above each SRAM column, one
-# driver per band in each column, and one leaf buffer per cluster of sinks.
-# Nothing repairs the tree later, so its drivers are sized here with room for
-# the pins that the ECO and a metal change add.
+# reaches about 2,860 reset and set pins over the whole die. Left to repair,
+# it became 454 buffers up to 48 deep, whose farthest pins kept only 0.03 ns
+# of recovery slack at ss. Here it is a tree: trunks from the synchronizer to
+# a north spine above the SRAM row and a south spine below it, one node of
+# each under every SRAM column, one driver per band in each column, and one
+# leaf buffer per cluster of sinks. Nothing repairs the tree later, so its
+# drivers are sized here with room for the pins that the ECO and a metal
+# change add.
 
 proc reset_cell {name} {
     return [[ord::get_db] findMaster sky130_fd_sc_hd__$name]
@@ -123,37 +125,47 @@ proc build_reset_tree {} {
         dict lappend regions [list $column $band] $sink
     }
 
-    # trunk from the root to the spine's west end
+    # trunks from the root to the west ends of the north and south spines
     set spine_y [expr {$row_top + $::env(RESET_TREE_SPINE_OFFSET)}]
-    lassign [reset_center $root] x y
-    set target_x [lindex $columns 0]
-    set hops [expr {max(1, int(ceil((abs($target_x - $x) + abs($spine_y - $y)) / $::env(RESET_TREE_HOP))))}]
-    set net $root_net
+    set south_y [expr {$row_bottom - $::env(RESET_TREE_SPINE_OFFSET)}]
+    lassign [reset_center $root] root_x root_y
     set tree {}
-    for {set hop 0} {$hop < $hops} {incr hop} {
-        set share [expr {double($hop) / $hops}]
-        set cell [reset_buffer clk_reset_tree_trunk_$hop $::env(RESET_TREE_TRUNK_CELL) $net \
-            [expr {$x + $share * ($target_x - $x)}] [expr {$y + $share * ($spine_y - $y)}]]
-        lappend tree $cell
-        set net [[$cell findITerm X] getNet]
+    set ends {}
+    foreach side {north south} target_y [list $spine_y $south_y] {
+        set target_x [lindex $columns 0]
+        set hops [expr {max(1, int(ceil((abs($target_x - $root_x) + abs($target_y - $root_y)) / $::env(RESET_TREE_HOP))))}]
+        set net $root_net
+        for {set hop 0} {$hop < $hops} {incr hop} {
+            set share [expr {double($hop) / $hops}]
+            set cell [reset_buffer clk_reset_tree_trunk_${side}_$hop $::env(RESET_TREE_TRUNK_CELL) $net \
+                [expr {$root_x + $share * ($target_x - $root_x)}] [expr {$root_y + $share * ($target_y - $root_y)}]]
+            lappend tree $cell
+            set net [[$cell findITerm X] getNet]
+        }
+        dict set ends $side $net
     }
 
-    # A spine node over each column feeds the next one and a column node
-    # beside it. The column node feeds the north and lane bands and a row
-    # node at mid-row in the channel on the busier side of the SRAM, which
-    # feeds the south band and the strip bands on both sides, so
-    # that no net of the tree runs much beyond 600 um.
+    # A north spine node over each column feeds the next one and a column
+    # node beside it, which feeds the north and lane bands and a row node at
+    # mid-row in the channel on the busier side of the SRAM. The row node
+    # feeds the strip bands on both sides. A south spine node under each
+    # column feeds the next one and the south band. No net of the tree then
+    # runs much beyond 600 um.
     set leaves 0
     set cell $::env(RESET_TREE_TRUNK_CELL)
+    set net [dict get $ends north]
+    set south_net [dict get $ends south]
     for {set column 0} {$column < [llength $columns]} {incr column} {
         set x [lindex $columns $column]
         set spine [reset_buffer clk_reset_tree_spine_$column $cell $net $x $spine_y]
         set net [[$spine findITerm X] getNet]
         set node [reset_buffer clk_reset_tree_column_$column $cell $net [expr {$x + 10}] $spine_y]
-        lappend tree $spine $node
-        set feeds [list north [[$node findITerm X] getNet] lane [[$node findITerm X] getNet]]
+        set south [reset_buffer clk_reset_tree_south_spine_$column $cell $south_net $x $south_y]
+        set south_net [[$south findITerm X] getNet]
+        lappend tree $spine $node $south
+        set feeds [list north [[$node findITerm X] getNet] lane [[$node findITerm X] getNet] south $south_net]
         set counts {}
-        foreach band {south stripwest stripeast} {
+        foreach band {stripwest stripeast} {
             set count 0
             if {[dict exists $regions [list $column $band]]} {
                 set count [llength [dict get $regions [list $column $band]]]
@@ -169,7 +181,7 @@ proc build_reset_tree {} {
             set row [reset_buffer clk_reset_tree_row_$column $cell [[$node findITerm X] getNet] \
                 $row_x [expr {($row_bottom + $row_top) / 2}]]
             lappend tree $row
-            foreach band {stripwest stripeast south} {
+            foreach band {stripwest stripeast} {
                 lappend feeds $band [[$row findITerm X] getNet]
             }
         }
@@ -182,14 +194,16 @@ proc build_reset_tree {} {
             lappend tree $driver
 
             # leaves in groups of at most RESET_TREE_FANOUT, each behind a branch
-            set groups [list [lsort -integer [lsearch -all $points *]]]
+            # The clusters come in the order of the halving, so neighbours in
+            # the list are neighbours on the die.
+            set order [lsearch -all $points *]
+            set groups [list $order]
             if {[llength $points] > $::env(RESET_TREE_FANOUT)} {
                 set groups {}
-                set order [lsort -real -index 1 [lmap point $points index [lsearch -all $points *] { list [lindex $point 0] $index }]]
                 set count [expr {int(ceil(double([llength $points]) / $::env(RESET_TREE_FANOUT)))}]
                 set size [expr {int(ceil(double([llength $points]) / $count))}]
                 for {set start 0} {$start < [llength $order]} {incr start $size} {
-                    lappend groups [lmap entry [lrange $order $start [expr {$start + $size - 1}]] { lindex $entry 1 }]
+                    lappend groups [lrange $order $start [expr {$start + $size - 1}]]
                 }
             }
             set branch_index 0
@@ -215,7 +229,7 @@ proc build_reset_tree {} {
             }
         }
     }
-    puts "reset_tree: [llength $tree] buffers, $leaves leaves, trunk of $hops"
+    puts "reset_tree: [llength $tree] buffers, $leaves leaves"
     global_connect
     detailed_placement
     size_reset_tree $tree
