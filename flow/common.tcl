@@ -150,8 +150,10 @@ proc repair_routed_slew {stage} {
 # over the design even when every path meets its margin.
 proc repair_routed_setup {stage} {
     repair_on_routes $stage timing $::env(SETUP_ROUNDS) {
-        if {[sta::worst_slack -max] < $::env(SETUP_MARGIN)} {
-            repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "sizeup,swap"
+        with_loop_margin {
+            if {[sta::worst_slack -max] < $::env(SETUP_MARGIN)} {
+                repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "sizeup,swap"
+            }
         }
         if {[sta::worst_slack -min] < 0} {
             repair_timing -hold -hold_margin $::env(SETUP_MARGIN)
@@ -178,4 +180,18 @@ proc hold_reset_tree {flag} {
     foreach object [reset_tree_objects] {
         $object setDoNotTouch $flag
     }
+}
+
+# Setup repair holds the admission loop's registers to LOOP_MARGIN on top of
+# the clock's own uncertainty, since the hysteresis ECO later spends about
+# 2 ns of the level path and nothing else would make repair work on paths
+# that merely meet the clock.
+proc with_loop_margin {script} {
+    set pins [get_pins -of_objects [get_cells $::env(LOOP_REGISTERS)] -filter "name == CLK"]
+    if {![llength $pins]} {
+        error "no loop registers $::env(LOOP_REGISTERS)"
+    }
+    set_clock_uncertainty -setup [expr {$::env(CLK_SETUP_UNCERTAINTY) + $::env(LOOP_MARGIN)}] $pins
+    uplevel 1 $script
+    unset_clock_uncertainty -setup $pins
 }

@@ -316,14 +316,14 @@ lassign [balance [dict values $taps] $::env(CTS_DELAY_STEP)] count means
 puts "cts: taps at [spread $means] at ss with $count delay cells"
 set_dont_touch [dict values $taps]
 
-# Useful skew on the admission loop. Its paths end at the occupancy and
-# level registers, while the paths that these start have several ns to spare
-# (the worst, occupancy to the lanes' write strobes, kept 2.46 ns at max RC
-# on the second 1.2 build, and level 8.0 ns). Behind the tap the loop's
-# launch and capture leaves split at once, so 5% derating on five levels
-# each costs the loop some 0.7 ns. Each register group of CTS_LOOP_SKEW gets
-# that many CTS_DELAY_CELL cells between its leaf and its clock pins, level
-# more than occupancy, since occupancy starts the worst paths to level.
+# Useful skew on the admission loop. The level registers end the loop's
+# paths, while the paths that they start keep about 8 ns. Behind the tap
+# the loop's launch and capture leaves split at once, so derating on both
+# branches costs the loop some 0.7 ns. Each register group of CTS_LOOP_SKEW
+# gets that many CTS_DELAY_CELL cells between its leaf and its clock pins.
+# More than a few make hold repair put delay cells in front of level's D and
+# the removal repair one behind the reset synchronizer, which took back the
+# gain and 1 ns of recovery on every reset pin.
 set skewed {}
 foreach {pattern count} $::env(CTS_LOOP_SKEW) {
     set by_leaf {}
@@ -359,8 +359,10 @@ report_stage_timing cts_before_repair
 # Setup at the slow corner, only with a miss, since repair otherwise
 # rebuffers and resizes all over the design (6,330 buffers added with no
 # endpoint failing). Hold at the fast one.
-if {[sta::worst_slack -max] < 0} {
-    repair_timing -setup
+with_loop_margin {
+    if {[sta::worst_slack -max] < 0} {
+        repair_timing -setup
+    }
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

@@ -51,7 +51,9 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 read_sdc $::env(SDC_FILE)
-repair_timing -setup
+with_loop_margin {
+    repair_timing -setup
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/global_route.congestion.rpt

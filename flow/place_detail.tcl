@@ -25,14 +25,18 @@ detailed_placement
 # Timing is repaired on legal places, because the regions and the SRAM rows
 # push some repair buffers far from where they were put.
 estimate_parasitics -placement
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone,split"
+with_loop_margin {
+    repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone,split"
+}
 detailed_placement
 
 # Rebuffering can leave long nets on small drivers, so slew is repaired
 # again and the paths it slowed are looked at once more.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+with_loop_margin {
+    repair_timing -setup
+}
 
 # Unbuffering can take a port's own buffer away again (rst_n lost it, since
 # only its synchronizer and one gate sit behind it), so every read input that

@@ -95,11 +95,18 @@ foreach {tree synchronizer} {clk u_clk_reset presetn u_pclk_reset} {
     if {[llength $stage] != 1} {
         give_up "no single $synchronizer.stage2 flop"
     }
+    # Repair may buffer the net from the stage to the mux.
     set root $stage
-    foreach pin [get_pins -of_objects [get_property $stage net] -filter "direction == input"] {
-        set cell [get_property [get_property $pin instance] ref_name]
-        if {[string match sky130_fd_sc_hd__mux2_* $cell]} {
-            set root [get_pins -of_objects [get_property $pin instance] -filter "direction == output"]
+    set queue [list $stage]
+    while {[llength $queue]} {
+        set queue [lassign $queue driver]
+        foreach pin [get_pins -of_objects [get_property $driver net] -filter "direction == input"] {
+            set cell [get_property [get_property $pin instance] ref_name]
+            if {[string match sky130_fd_sc_hd__mux2_* $cell]} {
+                set root [get_pins -of_objects [get_property $pin instance] -filter "direction == output"]
+            } elseif {[regexp $repeater $cell]} {
+                lappend queue [get_pins -of_objects [get_property $pin instance] -filter "direction == output"]
+            }
         }
     }
 

@@ -229,6 +229,19 @@ proc build_reset_tree {} {
             }
         }
     }
+    # spine nodes past the last column with sinks of their band drive nothing
+    set pruned 1
+    while {$pruned} {
+        set pruned 0
+        foreach inst $tree {
+            set output [[$inst findITerm X] getNet]
+            if {[llength [$output getITerms]] > 1} continue
+            set tree [lsearch -all -inline -not -exact $tree $inst]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            set pruned 1
+        }
+    }
     puts "reset_tree: [llength $tree] buffers, $leaves leaves"
     global_connect
     detailed_placement

@@ -21,7 +21,8 @@ export DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* s
 export THREADS ?= 8
 export SDC_FILE = constraints/func.sdc
 SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/concentrator.sdc
-COMMON_SETTINGS = PLATFORM_DIR TECH_LEF SC_LEF LIB_SLOW LIB_FAST SRAM_NAME DONT_USE_CELLS SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+COMMON_SETTINGS = PLATFORM_DIR TECH_LEF SC_LEF LIB_SLOW LIB_FAST SRAM_NAME DONT_USE_CELLS SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+    LOOP_REGISTERS LOOP_MARGIN CLK_SETUP_UNCERTAINTY
 
 # synthesis
 export SYNTH_EFFORT = medium
@@ -90,6 +91,11 @@ export SPARE_LINK_BIT = mux2_2 1
 export SPARE_LINK_POOL = nand2_2 4 nor2_2 4 inv_2 4 a21oi_2 2 o21ai_2 2 xor2_2 2 buf_4 16 buf_8 4 dlygate4sd3_1 4 diode_2 4
 SCAN_SETTINGS = SCAN_CLK_CHAINS SPARE_MODULE SPARE_COLUMNS SPARE_NORTH_ROWS SPARE_CHANNEL SPARE_CHANNEL_SHARES SPARE_CHANNELS SOUTH_BAND MACRO_HALO READ_STRIP SPARE_GATE_CELL SPARE_MODULE_WIDTH SPARE_ADMISSION_BIT SPARE_ADMISSION_POOL SPARE_LINK_BIT SPARE_LINK_POOL
 
+# admission loop margin in setup repair, in ns on top of the clock's
+export LOOP_REGISTERS = u_admission.occupancy* u_admission.level*
+export LOOP_MARGIN = 1.5
+export CLK_SETUP_UNCERTAINTY = 0.35
+
 # placement
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
@@ -135,7 +141,7 @@ export CTS_DELAY_STEP = 0.12
 export CTS_DELAY_MOST = 8
 export CTS_MAX_SKEW = 0
 export CTS_LOOP_SINKS = u_admission.* u_config_regs.* u_formatter.drain* u_crossbar.half_packed* spare_hys_*
-export CTS_LOOP_SKEW = u_admission.occupancy[*] 3 u_admission.level[*] 12
+export CTS_LOOP_SKEW = u_admission.level[*] 4
 export HOLD_MARGIN = 0.15
 CTS_SETTINGS = CTS_TRUNK_CELL CTS_TRUNK_PITCH CTS_TRUNK_RULE CTS_SPINE_OFFSET CTS_GATE_DISTANCE \
     CTS_DELAY_CELL CTS_DELAY_STEP CTS_DELAY_MOST CTS_MAX_SKEW CTS_LOOP_SINKS CTS_LOOP_SKEW HOLD_MARGIN ROUTE_ADJUST
@@ -190,7 +196,6 @@ export ECO_MOVED_LIMIT = 300
 # uncertainty of the constraints.
 export ECO_LOOP_REGISTERS = u_admission.level*
 export ECO_LOOP_MARGIN = 1.0
-export CLK_SETUP_UNCERTAINTY = 0.35
 ECO_SETTINGS = ECO_REGISTERS ECO_SIBLINGS ECO_SPARE_REACH ECO_RESET_LOADS ECO_SPARE_CLUSTERS ECO_LOOP_REGISTERS ECO_LOOP_MARGIN CLK_SETUP_UNCERTAINTY
 
 # metal-only change of release 1.2
