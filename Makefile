@@ -320,9 +320,10 @@ signoff-scripts: $(FINAL_NETLIST)
 	done; \
 	exit $$status
 
-# Hand-off views of both revisions' routed layouts: GDS, LEF abstract, netlist and
-# constraints, with Liberty and SPEF at the slow and the fast corner. Each
-# corner's view is written in a session of its own.
+# Hand-off views of the four layouts (both revisions' base layers and their
+# marker changes in metal): GDS, LEF abstract, netlist and constraints, with
+# Liberty and SPEF at the slow and the fast corner. Each corner's view is
+# written in a session of its own.
 HANDOFF_DIR := $(BUILD)/handoff/$(DESIGN_TOP)
 HANDOFF_CORNERS := ss_100C_1v60 ff_n40C_1v95
 HANDOFF_LIB_ss_100C_1v60 := $(LIB_SLOW)
@@ -336,6 +337,8 @@ handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corn
 	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/$(DESIGN_TOP).v
 	@ls $(HANDOFF_DIR)
 	$(MAKE) --no-print-directory eco-handoff
+	$(MAKE) --no-print-directory metal-handoff
+	$(MAKE) --no-print-directory eco-metal-handoff
 
 $(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(RUN)/$(FINAL_STAGE).odb flow/handoff.tcl constraints/view.sdc constraints/concentrator.sdc
 	@mkdir -p $(@D) $(LOGS)

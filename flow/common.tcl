@@ -137,11 +137,17 @@ proc repair_on_routes {stage what rounds repair} {
     }
 }
 
+# The routed repair works on long detoured wires, where a buf_2 that it
+# chose as a wire repeater left the next input at 0.78 ns, so the weakest
+# buffers are kept out of it.
 proc repair_routed_slew {stage} {
     repair_on_routes $stage slew $::env(SLEW_ROUNDS) {
+        set weak [get_lib_cells $::env(ROUTED_REPAIR_DONT_USE)]
+        set_dont_use $weak
         unset_case_analysis [get_ports {scan_en scan_mode}]
         repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
         read_sdc $::env(SDC_FILE)
+        unset_dont_use $weak
     }
 }
 

@@ -245,3 +245,22 @@ spare-shift-timing:
 	  TIMING_SPEF_SLOW=$(SPARE_SIGNOFF)/parasitics/ss_100C_1v60.spef TIMING_SPEF_FAST=$(SPARE_SIGNOFF)/parasitics/ff_n40C_1v95.spef \
 	  $(PNR_RUN) flow/spare_shift_timing.tcl 2>&1 | tee $(LOGS)/spare_shift_timing.log | grep "^spare shift timing\|FAIL"
 	@grep -q "^spare shift timing passed" $(LOGS)/spare_shift_timing.log
+
+# Hand-off views of the two marker layouts, as for the base layers: $(1) the
+# run folder, $(2) the views' folder, $(3) the target
+define metal_handoff_rule
+.PHONY: $(3)
+$(3): $(foreach corner,$(HANDOFF_CORNERS),$(2)/$(DESIGN_TOP)_$(corner).lib) $(1)/final.gds $(1)/final.v
+	cp $(1)/final.gds $(2)/$(DESIGN_TOP).gds
+	cp $(1)/final.v $(2)/$(DESIGN_TOP).v
+	@ls $(2)
+
+$(2)/$(DESIGN_TOP)_%.lib: $(1)/final.odb flow/handoff.tcl constraints/view.sdc constraints/concentrator.sdc
+	@mkdir -p $$(@D) $(1)/logs
+	STAGE_INPUT=$$< HANDOFF_CORNER=$$* HANDOFF_LIB=$$(HANDOFF_LIB_$$*) HANDOFF_RC_RULES=$$(HANDOFF_RC_$$*) \
+	  HANDOFF_SDC=constraints/view.sdc HANDOFF_DIR=$(2) HANDOFF_OUTPUT=$(2)/$(DESIGN_TOP)_$$* \
+	  $$(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(1)/logs/handoff_$$*.log > /dev/null
+	@grep -q "^wrote $$@" $(1)/logs/handoff_$$*.log || { echo "no $$* view, see $(1)/logs/handoff_$$*.log"; rm -f $$@; exit 1; }
+endef
+$(eval $(call metal_handoff_rule,$(METAL_RUN),$(BUILD)/handoff/$(DESIGN_TOP)_metal,metal-handoff))
+$(eval $(call metal_handoff_rule,$(ECO_METAL_RUN),$(BUILD)/handoff/$(DESIGN_TOP)_eco_metal,eco-metal-handoff))

@@ -79,7 +79,7 @@ proc count {values test} {
     llength [lmap value $values {if {[expr "$value $test"]} {set value} else continue}]
 }
 
-set repeater {^sky130_fd_sc_hd__(buf_|clkbuf_|inv_|clkinv_|dlygate)}
+set repeater {^sky130_fd_sc_hd__(buf_|bufbuf_|clkbuf_|inv_|clkinv_|bufinv_|dlygate|dlymetal|clkdlybuf)}
 set recovery_aim $::env(RESET_RECOVERY_MIN)
 set removal_aim $::env(RESET_REMOVAL_MIN)
 set slew_aim $::env(RESET_SLEW_MAX)
