@@ -73,6 +73,8 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 read_sdc $::env(SDC_FILE)
+source flow/spares.tcl
+restore_spares
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/global_route.congestion.rpt
 hold_reset_tree 0

@@ -86,6 +86,8 @@ foreach inst [$block getInsts] {
 }
 puts "place_detail: $data_buffers buffers beside SRAM data pins"
 
+source flow/spares.tcl
+restore_spares
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -356,3 +356,18 @@ proc place_spare_modules {} {
     puts "spares: [llength $insts] cells in $count modules, [llength $srams] read strip modules and [expr {2 * [llength $::env(SPARE_CHANNELS)]}] channel clusters"
     return $insts
 }
+
+# Repair sizes spares like any cell once their flops clock, and took the
+# sdfrtp_4 beside each occupancy bit down to sdfrtp_1. A spare smaller than
+# its name says gets its own cell back; a larger one keeps the size.
+proc restore_spares {} {
+    set db [ord::get_db]
+    set restored 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^spare_[a-z0-9]+_\d+_([a-z0-9]+)_(\d+)$} [$inst getName] -> kind drive]} continue
+        if {![regexp {_(\d+)$} [[$inst getMaster] getName] -> now] || $now >= $drive} continue
+        $inst swapMaster [$db findMaster sky130_fd_sc_hd__${kind}_$drive]
+        incr restored
+    }
+    puts "spares: $restored spares restored to their own size"
+}
