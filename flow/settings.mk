@@ -193,10 +193,11 @@ export ECO_RESET_LOADS = 3
 # alone, and leaves the other clusters to later changes.
 export ECO_SPARE_CLUSTERS = hys
 export ECO_MOVED_LIMIT = 300
-# The loop's margin is held at the level registers, on top of the clk setup
-# uncertainty of the constraints.
-export ECO_LOOP_REGISTERS = u_admission.level*
-export ECO_LOOP_MARGIN = 1.0
+# The loop's margin is held at its registers, on top of the clk setup
+# uncertainty of the constraints. Held at level alone, repair of the shared
+# fan-in took 1.4 ns from the paths to occupancy.
+export ECO_LOOP_REGISTERS = $(LOOP_REGISTERS)
+export ECO_LOOP_MARGIN = 1.5
 ECO_SETTINGS = ECO_REGISTERS ECO_SIBLINGS ECO_SPARE_REACH ECO_RESET_LOADS ECO_SPARE_CLUSTERS ECO_LOOP_REGISTERS ECO_LOOP_MARGIN CLK_SETUP_UNCERTAINTY
 
 # metal-only change of release 1.2
