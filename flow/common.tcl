@@ -188,16 +188,21 @@ proc hold_reset_tree {flag} {
     }
 }
 
-# Setup repair holds the admission loop's registers to LOOP_MARGIN on top of
-# the clock's own uncertainty, since the hysteresis ECO later spends about
-# 2 ns of the level path and nothing else would make repair work on paths
-# that merely meet the clock.
+# Setup repair holds some registers to a margin on top of the clock's own
+# uncertainty (REPAIR_MARGINS, a pattern and ns each): the admission loop,
+# since the hysteresis ECO later spends about 2 ns of the level path, and
+# the registers whose fan-in that ECO takes over. Repair would otherwise not
+# work on paths that merely meet the clock.
 proc with_loop_margin {script} {
-    set pins [get_pins -of_objects [get_cells $::env(LOOP_REGISTERS)] -filter "name == CLK"]
-    if {![llength $pins]} {
-        error "no loop registers $::env(LOOP_REGISTERS)"
+    set held {}
+    foreach {pattern margin} $::env(REPAIR_MARGINS) {
+        set pins [get_pins -of_objects [get_cells $pattern] -filter "name == CLK"]
+        if {![llength $pins]} {
+            error "no registers $pattern to hold a repair margin at"
+        }
+        set_clock_uncertainty -setup [expr {$::env(CLK_SETUP_UNCERTAINTY) + $margin}] $pins
+        lappend held {*}$pins
     }
-    set_clock_uncertainty -setup [expr {$::env(CLK_SETUP_UNCERTAINTY) + $::env(LOOP_MARGIN)}] $pins
     uplevel 1 $script
-    unset_clock_uncertainty -setup $pins
+    unset_clock_uncertainty -setup $held
 }

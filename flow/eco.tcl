@@ -536,10 +536,9 @@ proc legalize {} {
 # in the fan-in of the changed registers, where buffers may take load off
 # the base logic. Every other cell and net is kept from the resizer, and
 # the cells of the base are locked too, because repair nudges neighbours to
-# make room even with -skip_cell_moves. The admission loop must keep
-# ECO_LOOP_MARGIN through the new level logic, and the base part of its path
-# cannot change, so the loop's registers are repaired against that much more
-# setup uncertainty than the constraints give clk. Hold is repaired to a hair
+# make room even with -skip_cell_moves. The admission loop and the read data
+# keep the base's repair margins through the new logic, since the base part
+# of their paths cannot change. Hold is repaired to a hair
 # under 0, because base paths that meet hold narrowly would otherwise take
 # buffers.
 proc repair_new_cells {} {
@@ -598,13 +597,9 @@ proc repair_new_cells {} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
     read_sdc $::env(SDC_FILE)
-    set loop_clocks [get_pins -of_objects [get_cells $::env(ECO_LOOP_REGISTERS)] -filter "name == CLK"]
-    if {![llength $loop_clocks]} {
-        error "eco: no registers $::env(ECO_LOOP_REGISTERS) to hold the loop margin at"
+    with_loop_margin {
+        repair_timing -setup -skip_cell_moves -skip_last_gasp
     }
-    set_clock_uncertainty -setup [expr {$::env(CLK_SETUP_UNCERTAINTY) + $::env(ECO_LOOP_MARGIN)}] $loop_clocks
-    repair_timing -setup -skip_cell_moves -skip_last_gasp
-    unset_clock_uncertainty -setup $loop_clocks
     repair_timing -hold -hold_margin -0.001 -skip_cell_moves
     unset_dont_touch [get_cells $base_cells]
     unset_dont_touch [get_nets $base_nets]

@@ -22,7 +22,7 @@ export THREADS ?= 8
 export SDC_FILE = constraints/func.sdc
 SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/concentrator.sdc
 COMMON_SETTINGS = PLATFORM_DIR TECH_LEF SC_LEF LIB_SLOW LIB_FAST SRAM_NAME DONT_USE_CELLS SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-    LOOP_REGISTERS LOOP_MARGIN CLK_SETUP_UNCERTAINTY
+    REPAIR_MARGINS CLK_SETUP_UNCERTAINTY
 
 # synthesis
 export SYNTH_EFFORT = medium
@@ -91,9 +91,9 @@ export SPARE_LINK_BIT = mux2_2 1
 export SPARE_LINK_POOL = nand2_2 4 nor2_2 4 inv_2 4 a21oi_2 2 o21ai_2 2 xor2_2 2 buf_4 16 buf_8 4 dlygate4sd3_1 4 diode_2 4
 SCAN_SETTINGS = SCAN_CLK_CHAINS SPARE_MODULE SPARE_COLUMNS SPARE_NORTH_ROWS SPARE_CHANNEL SPARE_CHANNEL_SHARES SPARE_CHANNELS SOUTH_BAND MACRO_HALO READ_STRIP SPARE_GATE_CELL SPARE_MODULE_WIDTH SPARE_ADMISSION_BIT SPARE_ADMISSION_POOL SPARE_LINK_BIT SPARE_LINK_POOL
 
-# admission loop margin in setup repair, in ns on top of the clock's
-export LOOP_REGISTERS = u_admission.occupancy* u_admission.level*
-export LOOP_MARGIN = 1.5
+# margins in setup repair, in ns on top of the clock's, for the admission
+# loop and for the APB read data whose fan-in the hysteresis ECO takes over
+export REPAIR_MARGINS = u_admission.occupancy* 1.5 u_admission.level* 1.5 u_apb_bridge.access_rdata* 0.8
 export CLK_SETUP_UNCERTAINTY = 0.35
 
 # placement
@@ -193,12 +193,7 @@ export ECO_RESET_LOADS = 3
 # alone, and leaves the other clusters to later changes.
 export ECO_SPARE_CLUSTERS = hys
 export ECO_MOVED_LIMIT = 300
-# The loop's margin is held at its registers, on top of the clk setup
-# uncertainty of the constraints. Held at level alone, repair of the shared
-# fan-in took 1.4 ns from the paths to occupancy.
-export ECO_LOOP_REGISTERS = $(LOOP_REGISTERS)
-export ECO_LOOP_MARGIN = 1.5
-ECO_SETTINGS = ECO_REGISTERS ECO_SIBLINGS ECO_SPARE_REACH ECO_RESET_LOADS ECO_SPARE_CLUSTERS ECO_LOOP_REGISTERS ECO_LOOP_MARGIN CLK_SETUP_UNCERTAINTY
+ECO_SETTINGS = ECO_REGISTERS ECO_SIBLINGS ECO_SPARE_REACH ECO_RESET_LOADS ECO_SPARE_CLUSTERS REPAIR_MARGINS CLK_SETUP_UNCERTAINTY
 
 # metal-only change of release 1.2
 # A patch cell takes the nearest free spare of its kind within SPARE_REACH
