@@ -148,10 +148,12 @@ proc build_reset_tree {} {
     # A north spine node over each column feeds the next one and a column
     # node beside it, which feeds the north and lane bands and a row node at
     # mid-row in the channel on the busier side of the SRAM. The row node
-    # feeds the strip bands on both sides. A south spine node under each
+    # feeds that side's strip band and a row node across the SRAM, which
+    # feeds the other side's. A south spine node under each
     # column feeds the next one and the south band. No net of the tree then
     # runs much beyond 600 um.
     set leaves 0
+    set leaf_names {}
     set cell $::env(RESET_TREE_TRUNK_CELL)
     set net [dict get $ends north]
     set south_net [dict get $ends south]
@@ -174,15 +176,20 @@ proc build_reset_tree {} {
         }
         if {[tcl::mathop::+ {*}[dict values $counts]]} {
             set sram [[lindex $srams $column 1] getBBox]
-            set row_x [expr {[um [$sram xMax]] + $::env(MACRO_HALO) / 2.0}]
+            set east [list east [expr {[um [$sram xMax]] + $::env(MACRO_HALO) / 2.0}]]
+            set west [list west [expr {[um [$sram xMin]] - $::env(MACRO_HALO) / 2.0 - 10}]]
+            set sides [concat $east $west]
             if {[dict get $counts stripwest] > [dict get $counts stripeast]} {
-                set row_x [expr {[um [$sram xMin]] - $::env(MACRO_HALO) / 2.0 - 10}]
+                set sides [concat $west $east]
             }
-            set row [reset_buffer clk_reset_tree_row_$column $cell [[$node findITerm X] getNet] \
-                $row_x [expr {($row_bottom + $row_top) / 2}]]
-            lappend tree $row
-            foreach band {stripwest stripeast} {
-                lappend feeds $band [[$row findITerm X] getNet]
+            set feed [[$node findITerm X] getNet]
+            foreach {side row_x} $sides {
+                if {![dict get $counts strip$side]} continue
+                set row [reset_buffer clk_reset_tree_row_${side}_$column $cell $feed \
+                    $row_x [expr {($row_bottom + $row_top) / 2}]]
+                lappend tree $row
+                set feed [[$row findITerm X] getNet]
+                lappend feeds strip$side $feed
             }
         }
         foreach {band feed} $feeds {
@@ -221,6 +228,7 @@ proc build_reset_tree {} {
                     set leaf [reset_buffer clk_reset_tree_${band}_${column}_$index $::env(RESET_TREE_LEAF_CELL) \
                         $parent {*}[lindex $points $index]]
                     lappend tree $leaf
+                    dict set leaf_names [$leaf getName] 1
                     foreach sink [lindex $clusters $index] {
                         $sink connect [[$leaf findITerm X] getNet]
                     }
@@ -245,7 +253,7 @@ proc build_reset_tree {} {
     puts "reset_tree: [llength $tree] buffers, $leaves leaves"
     global_connect
     detailed_placement
-    size_reset_tree $tree
+    size_reset_tree $tree $leaf_names
     hold_reset_tree 1
 }
 
@@ -269,9 +277,10 @@ proc reset_cap_limit {cell} {
 }
 
 # Each driver grows until its slew and load sit inside the tree's own
-# margins at ss on the placement estimate. The margins leave room for later
-# loads that nothing repairs.
-proc size_reset_tree {tree} {
+# margins at ss on the placement estimate. The margins leave room for the
+# routing and, on the leaves, for the reset pins of later changes, which
+# nothing repairs.
+proc size_reset_tree {tree leaves} {
     set corner [sta::find_corner slow]
     set sizes {2 4 6 8 12 16}
     estimate_parasitics -placement
@@ -286,7 +295,8 @@ proc size_reset_tree {tree} {
                 set slew [expr {max($slew, [get_property $pin slew_max])}]
             }
             set load [$net capacitance $corner max]
-            if {$slew <= $::env(RESET_TREE_SLEW) && $load <= $::env(RESET_TREE_CAP) * [reset_cap_limit $cell]} continue
+            set aim [expr {[dict exists $leaves $name] ? $::env(RESET_TREE_LEAF_SLEW) : $::env(RESET_TREE_SLEW)}]
+            if {$slew <= $aim && $load <= $::env(RESET_TREE_CAP) * [reset_cap_limit $cell]} continue
             regexp {_(\d+)$} $cell -> drive
             set next ""
             foreach size $sizes {

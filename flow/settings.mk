@@ -105,10 +105,11 @@ export PORT_BUFFER = sky130_fd_sc_hd__buf_2
 export SRAM_DATA_BUFFER = sky130_fd_sc_hd__buf_8
 # clk reset tree: trunk hops and spine in um, leaf clusters of at most
 # RESET_TREE_CLUSTER sinks and RESET_TREE_SPAN um of half-perimeter, at most
-# RESET_TREE_FANOUT leaves on a net. Drivers
-# are sized on the placement estimate to RESET_TREE_SLEW ns at ss and
-# RESET_TREE_CAP of their limit, below the routed margins (0.625 ns, 0.85),
-# so that routing at max RC and the pins of later changes still fit.
+# RESET_TREE_FANOUT leaves on a net. Drivers are sized on the placement
+# estimate to RESET_TREE_SLEW ns at ss (leaves to RESET_TREE_LEAF_SLEW) and
+# RESET_TREE_CAP of their limit. The routed margins are 0.625 ns and 0.85,
+# and the leaves take up to three more reset pins each from the ECO and
+# again from a metal change.
 export RESET_TREE_TRUNK_CELL = buf_16
 export RESET_TREE_BAND_CELL = buf_8
 export RESET_TREE_LEAF_CELL = buf_4
@@ -118,9 +119,10 @@ export RESET_TREE_CLUSTER = 16
 export RESET_TREE_FANOUT = 6
 export RESET_TREE_SPAN = 250
 export RESET_TREE_SLEW = 0.5
-export RESET_TREE_CAP = 0.6
+export RESET_TREE_LEAF_SLEW = 0.3
+export RESET_TREE_CAP = 0.5
 PLACE_SETTINGS = PLACE_DENSITY PLACE_SEED PORT_BUFFER SRAM_DATA_BUFFER RESET_TREE_TRUNK_CELL RESET_TREE_BAND_CELL \
-    RESET_TREE_LEAF_CELL RESET_TREE_HOP RESET_TREE_SPINE_OFFSET RESET_TREE_CLUSTER RESET_TREE_FANOUT RESET_TREE_SPAN RESET_TREE_SLEW RESET_TREE_CAP LANE_DEPTH MACRO_HALO
+    RESET_TREE_LEAF_CELL RESET_TREE_HOP RESET_TREE_SPINE_OFFSET RESET_TREE_CLUSTER RESET_TREE_FANOUT RESET_TREE_SPAN RESET_TREE_SLEW RESET_TREE_LEAF_SLEW RESET_TREE_CAP LANE_DEPTH MACRO_HALO
 
 # global-route estimate after placement
 export ROUTE_ADJUST = met1 0.45 met2 0.35 met3 0.1 met4 0.1

@@ -156,3 +156,63 @@ other nets, kept every cell and the clock nets, and is equivalent to its
 RTL; its own scan shift (7,809 bits), reset from X, trace, equivalence and
 floorplan and scan checks pass, and its partial sign-off leaves only
 electrical open (87 slew and 7 capacitance faults).
+
+Second base-layer build
+-----------------------
+
+The first build left no 1.2 layout signed off. A reading of its paths and
+of the reset net named five causes, and the second build removes each
+before the base layers are fixed again. Figures in this section are from
+the flow's own max-RC extraction unless a sign-off run is named.
+
+Reset distribution. On the first build's base layers the clk reset
+(``u_clk_reset`` to 2,860 reset and set pins) was 454 repair buffers, up to
+48 deep, and ``make reset-report`` failed there with 1,814 pins under the
+4.0 ns recovery aim (worst +0.026 ns at ss). The 0.771 ns slew pin of that
+base (``load_slew43881/A``) was not on the reset, as we first wrote, but on
+a crossbar-to-lane data wire from ``u_crossbar.payload3[739]``, where the
+routed slew repair had taken a buf_2 as a wire repeater. The reset is now a
+tree built before timing repair and held with dont_touch
+(``flow/reset_tree.tcl``, specification section Floorplan). A first tree
+fed each column's strip band from one driver on both sides of the SRAM,
+and its net ran 1,287 um at 0.658 ns, so the strip bands are split by side
+and the south band has a spine of its own below the row. The routed slew
+repair no longer uses buf_1, buf_2, clkbuf_1 or clkbuf_2.
+
+Spare flip-flops. The module gates' GATE is tied high. The placed database
+then has no unconstrained endpoint (CI's placement check, which no longer
+counts spare items apart), and sign-off's constrained check passed 19 of 19
+with no pending row on the candidate base built by bafaa70. With one
+module gate's GATE planted low on the placed database, the same CI check
+fails on 5 items (both flops' clock pins and scan inputs and the scan
+output of chain 0). Scan shift does not catch that fault, because shift
+holds the gate's test enable high: on the final netlist with
+``spare_m0_19_sdlclkp_1``'s GATE tied low it passed 7,805 bits. The planted
+scan fault therefore stays the test enable tied low (R26), and GATE tied
+low is covered by the placement check. Repair resized spares once they
+were timed: the 13 sdfrtp_4 beside the occupancy bits became sdfrtp_1 in
+placement repair, so spares smaller than their names are given their own
+cell back after placement and global-route repair.
+
+The loop. On the first candidate the worst path to ``occupancy`` started at
+``u_admission.a_packed`` (+1.476 ns) and the path to ``level`` at
+``occupancy`` (+1.494 ns). Both had about 2 ns of repeaters that repair
+had left, because those paths met the clock: behind the drive-1
+``occupancy`` flops a buf_2, inv_2, buf_4 and two inv_2 came before the
+adders. Setup repair now holds the loop's registers to 1.5 ns on top of the
+clock's uncertainty, and the APB read data, whose fan-in the ECO takes
+over, to 0.8 ns (``REPAIR_MARGINS``). Useful skew on ``level`` was tried
+at 12 delay cells: hold repair then put 1.77 ns of delay cells in front of
+``level``'s D and the removal repair a dlygate4sd3 behind the reset
+synchronizer, which took back the gain and 1 ns of recovery on every reset
+pin, so four cells remain. The crossbar's ``half_packed`` registers, the
+start of the worst path to ``occupancy`` on the first build, hang on the
+loop's tap with its other registers.
+
+The ECO. The strip has 16 flops on the loop's tap, and the ECO now takes
+them for its 12 new flops at any distance (the relaxation had put the new
+flops 683 to 1,409 um from the nearest spare flop, beyond the old reach of
+100 um). A reset net of the tree takes at most three new flops. With the
+loop margin held at ``level`` alone, the ECO's repair of the shared fan-in
+took 1.4 ns from the paths to ``occupancy``, so the ECO holds the same
+margins as the base.
