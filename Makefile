@@ -315,7 +315,7 @@ signoff-scripts: $(FINAL_NETLIST)
 	@status=0; \
 	for target in "scan-sim NETLIST=$(FINAL_NETLIST)" "xcheck NETLIST=$(FINAL_NETLIST)" trace-synth \
 	              "trace-netlist NETLIST=$(FINAL_NETLIST)" "clocks CLOCK_STAGE=$(FINAL_STAGE)" \
-	              "check CHECK_STAGE=$(FINAL_STAGE)" sim-faults spare-report spare-shift-timing; do \
+	              "check CHECK_STAGE=$(FINAL_STAGE)" sim-faults spare-report; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff script failed: $$target"; status=1; }; \
 	done; \
 	exit $$status

@@ -18,6 +18,11 @@ cases use the figures of the release 1.0 layouts.
 A review of the spare-cell and metal-change plan of release 1.2 gave R22 to
 R26. Its cases use the figures of the release 1.1 layouts.
 
+The first 1.2 build left no layout signed off. A review of its run records,
+pending list and scripts gave F1 to F4, and a second reading of the revised
+plan against the requirements and the same scripts gave R27 to R31. The
+second base-layer build carries each fix.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 28
@@ -328,8 +333,93 @@ R26. Its cases use the figures of the release 1.1 layouts.
      - The gate's test enable is ``scan_en``; only GATE is tied.
      - Scan shift on the base layers (7,797 bits) and the planted fault of a
        module gate's test enable tied low (``spare_gate_blocked``), caught
-       (2,194 bits wrong). Sign-off leaves the links from those flops
-       untimed; ``make spare-shift-timing`` times them with scan_en free.
+       (2,194 bits wrong). With GATE tied high (F2) sign-off times the
+       links from those flops, and the stand-in script that timed them
+       with scan_en free is gone. A GATE planted low is not caught by
+       shift, which holds the test enable high (7,805 bits pass), so CI's
+       placement check covers it.
+   * - F1
+     - The clk reset release is left to timing repair, which made it 454
+       buffers up to 48 deep, with 1,814 reset pins under 4.0 ns of
+       recovery slack at ss (worst +0.026 ns on the flow's max-RC
+       extraction).
+     - serious
+     - A designed reset tree along the SRAM row, built before timing
+       repair and held out of it (specification section Floorplan).
+     - ``make reset-report`` on all four layouts (aims: recovery 4.0 ns at
+       ss, removal 0.1 ns at ff, slew 0.625 ns, load 85%), seen failing on
+       the first build's base layers; sign-off slack and electrical.
+   * - F2
+     - The spare flops behind a module gate with GATE tied low are not
+       timed in either mode, and the pending row blamed the command for
+       the design's choice.
+     - serious
+     - GATE tied high: the gate is open and the flops clock, shift and are
+       timed; a metal change reties GATE to its load enable.
+     - Sign-off constrained with no pending row; CI's placement check,
+       which no longer counts spare items apart and fails on 5 items with
+       one GATE planted low.
+   * - F3
+     - Spares were sized by count: the marker patch drove 0.5 to 0.8 mm
+       legs from drive-1 flops and drive-2 inverting gates (84 slew and 7
+       capacitance faults at ss).
+     - serious
+     - Drive-4 flops beside the occupancy bits, buf_4 and buf_8 at the
+       output register and at three heights of the middle channels, and
+       dry runs of the real patches judged by slew and capacitance.
+     - ``make spare-dry-runs`` and sign-off electrical on both marker
+       layouts.
+   * - F4
+     - The revision's loop to ``level`` fell to +0.527 ns (1.1: +0.812 ns)
+       and the base's setup to +0.108 ns.
+     - serious
+     - Cause from the paths: repair left about 2 ns of repeaters on loop
+       paths that merely met the clock. Setup repair now holds the loop's
+       registers 1.5 ns and the ECO's read data 0.8 ns above the clock's
+       uncertainty, in the base and in the ECO.
+     - ``make eco-timing-signoff`` and the marker layouts' loop on their
+       sign-off parasitics.
+   * - R27
+     - Module flops without a gate leave the marker patch no load enable:
+       it finds the gate by walking up the clock net.
+     - serious
+     - Module flops keep their gate, with GATE tied high.
+     - Metal stage on both revisions; sign-off constrained.
+   * - R28
+     - Every inverting spare is drive 2, so a patch that takes one at each
+       end of a long leg recreates the electrical faults.
+     - serious
+     - The patch drives and receives each long leg with a non-inverting
+       spare of drive 4 or more, takes a repeater at each height of the
+       channel, and refuses a net longer than 150 um from a drive-2 gate.
+     - Sign-off electrical on both marker layouts.
+   * - R29
+     - The revision's loop needs the ECO to cost less: it took no spare
+       flop and put its flops on slots' leaves 187 to 293 um away.
+     - serious
+     - The strip's 16 flops hang on the loop's tap and the ECO takes them
+       at any distance for its 12 new flops.
+     - The ECO's log of spares taken (12 of 16) and the revision's loop on
+       its sign-off parasitics.
+   * - R30
+     - A reset tree held by dont_touch refuses the ECO's attach and the
+       antenna step's diodes.
+     - serious
+     - Every script that connects to a reset net lifts the hold for its
+       edit and restores it: the ECO's attach and repair, the antenna
+       repair and diodes, the metal patch.
+     - The ECO and the antenna stages on the new base (12 flops attached
+       to tree nets).
+   * - R31
+     - A tree sized to the limit has no room for the pins that later
+       changes add; nothing repairs it after it is built.
+     - serious
+     - Drivers sized on the placement estimate to 0.5 ns (leaves 0.3 ns)
+       and half their capacitance limit, below the routed margins; at
+       most three new reset pins a net from the ECO and from the metal
+       patch.
+     - ``make reset-report`` after the base, the ECO and each metal
+       change.
 
 Noted without a change: the power check adds the 6 mW of each SRAM to what its
 typical Liberty already charges (about 4.4 mW), so the IR drop figure is

@@ -169,8 +169,7 @@ eco-trace: $(ECO_SYNTH) $(ECO_NETLIST)
 eco-scripts: $(ECO_NETLIST)
 	@status=0; \
 	for target in eco-scan-sim eco-xcheck eco-trace eco-count eco-timing eco-equiv eco-check route-overflow \
-	              "spare-report SPARE_REPORT_DEF=$(ECO_FINAL).def REPORTS=$(ECO_REPORTS)" \
-	              "spare-shift-timing SPARE_LAYOUT=$(ECO_FINAL) SPARE_SIGNOFF=$(SIGNOFF_OUT)_eco LOGS=$(ECO_LOGS)"; do \
+	              "spare-report SPARE_REPORT_DEF=$(ECO_FINAL).def REPORTS=$(ECO_REPORTS)"; do \
 	  $(MAKE) --no-print-directory $$target || { echo "eco script failed: $$target"; status=1; }; \
 	done; \
 	exit $$status

@@ -225,26 +225,10 @@ marker-loop:
 marker-scripts:
 	@status=0; \
 	for target in marker-scan-sim marker-xcheck marker-trace marker-clocks marker-check marker-equiv marker-loop \
-	              "spare-report SPARE_REPORT_DEF=$(MARKER_RUN)/final.def REPORTS=$(MARKER_RUN)/reports" \
-	              "spare-shift-timing SPARE_LAYOUT=$(MARKER_RUN)/final SPARE_SIGNOFF=$(MARKER_SIGNOFF) LOGS=$(MARKER_RUN)/logs"; do \
+	              "spare-report SPARE_REPORT_DEF=$(MARKER_RUN)/final.def REPORTS=$(MARKER_RUN)/reports"; do \
 	  $(MAKE) --no-print-directory $$target MARKER=$(MARKER) || { echo "marker script failed: $$target"; status=1; }; \
 	done; \
 	exit $$status
-
-# The chain links from spare flops behind a tied-off clock gate, timed in
-# shift mode with scan_en left free, on the parasitics of a whole sign-off
-# run (SPARE_SIGNOFF); sign-off's own shift mode leaves them untimed.
-SPARE_LAYOUT ?= $(RUN)/$(FINAL_STAGE)
-SPARE_SIGNOFF ?= $(SIGNOFF_OUT)
-.PHONY: spare-shift-timing
-spare-shift-timing:
-	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
-	  test -f $(SPARE_SIGNOFF)/parasitics/$$corner.spef || { echo "SPARE SHIFT TIMING FAIL: no $(SPARE_SIGNOFF)/parasitics/$$corner.spef"; exit 1; }; \
-	done
-	STAGE=spare_shift_timing STAGE_INPUT=$(SPARE_LAYOUT).odb SDC_FILE=constraints/shift.sdc \
-	  TIMING_SPEF_SLOW=$(SPARE_SIGNOFF)/parasitics/ss_100C_1v60.spef TIMING_SPEF_FAST=$(SPARE_SIGNOFF)/parasitics/ff_n40C_1v95.spef \
-	  $(PNR_RUN) flow/spare_shift_timing.tcl 2>&1 | tee $(LOGS)/spare_shift_timing.log | grep "^spare shift timing\|FAIL"
-	@grep -q "^spare shift timing passed" $(LOGS)/spare_shift_timing.log
 
 # Hand-off views of the two marker layouts, as for the base layers: $(1) the
 # run folder, $(2) the views' folder, $(3) the target
