@@ -18,8 +18,10 @@ def main():
     if not names["removed"]:
         sys.exit(f"eco frozen: no removed cells in {sys.argv[1]}")
 
-    # removed dead gates and renamed spares, moved cells, then the new flops
-    entries = sorted(names["removed"]) + sorted(names["moved"])
+    # Removed dead gates and renamed spares, moved cells, then the new flops.
+    # A bus bit's brackets become a wildcard, since the layout escapes them
+    # and a TOML string may not.
+    entries = [re.sub(r"\\?[][]", "*", name) for name in sorted(names["removed"]) + sorted(names["moved"])]
     lines = []
     for start in range(0, len(entries), 6):
         lines.append("    " + ", ".join(f'"{name}"' for name in entries[start:start + 6]) + ",")

@@ -194,23 +194,33 @@ start = "build/concentrator/antenna_eco.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the functional ECO of the hysteresis revision removes dead gates, uses the spare flops, adds flops to existing clock leaves, and its slew repair may resize and so move a cell"
 except = [
-    "_23231_", "_23236_", "_23313_", "_23314_", "_23315_", "_23334_",
-    "_23335_", "_23338_", "_23339_", "_23388_", "_23389_", "_23440_",
-    "_23441_", "_23442_", "_23443_", "_23444_", "_23447_", "_23511_",
-    "_23512_", "_23517_", "_23520_", "_23571_", "_23572_", "_23573_",
-    "_23574_", "_23575_", "_23576_", "_23577_", "_23578_", "_23579_",
-    "_23631_", "_23632_", "_23637_", "_23638_", "_23641_", "_37252_",
-    "load_slew20160", "rebuffer10458", "rebuffer10459", "rebuffer10473", "rebuffer10485", "rebuffer16412",
-    "rebuffer16427", "rebuffer20935", "rebuffer23515", "rebuffer23830", "rebuffer23831", "rebuffer39878",
-    "rebuffer39879", "rebuffer39905", "rebuffer39906", "rebuffer8830", "remap28115", "remap28116",
-    "remap28917", "remap28918", "remap28928", "remap28934", "remap30908", "remap30909",
-    "remap30910", "remap30911", "remap30912", "remap30913", "remap31002", "remap31005",
-    "remap31006", "remap31008", "remap31009", "remap32462", "remap32542", "remap32543",
-    "remap33903", "remap33904", "remap34891", "remap35095", "remap35097", "remap35130",
-    "remap35131", "remap40803", "remap40804", "remap41442", "_20700_", "_20723_",
-    "_23481_", "_24014_", "_24015_", "_24144_", "rebuffer31152", "rebuffer31238",
-    "rebuffer38289", "rebuffer38314", "rebuffer38512", "rebuffer38603", "rebuffer39041", "rebuffer5585",
-    "remap26949", "remap27254", "remap27681", "remap27844", "remap29954", "remap32189",
-    "remap34626", "remap34632", "remap40122", "remap40674", "remap41403", "spare_adm_18_conb_1",
+    "_23313_", "_23314_", "_23315_", "_23334_", "_23335_", "_23336_",
+    "_23337_", "_23338_", "_23339_", "_23388_", "_23441_", "_23443_",
+    "_23445_", "_23446_", "_23511_", "_23512_", "_23517_", "_23520_",
+    "_23521_", "_23573_", "_23574_", "_23575_", "_23576_", "_23577_",
+    "_23578_", "_23579_", "_23632_", "_23635_", "_23636_", "_23637_",
+    "_23638_", "_23639_", "_23641_", "_37252_", "antbuf43284", "load_slew18680",
+    "load_slew20784", "load_slew20803", "load_slew20807", "rebuffer10494", "rebuffer10507", "rebuffer10519",
+    "rebuffer10520", "rebuffer11022", "rebuffer16524", "rebuffer16536", "rebuffer16837", "rebuffer25088",
+    "rebuffer26883", "rebuffer26899", "rebuffer27021", "rebuffer28963", "rebuffer29092", "remap29896",
+    "remap30237", "remap30238", "remap30246", "remap32369", "remap32370", "remap32371",
+    "remap32398", "remap32399", "remap32424", "remap32425", "remap32426", "remap34245",
+    "remap34246", "remap34341", "remap34342", "remap34440", "remap35532", "remap35954",
+    "remap35955", "remap36014", "remap36071", "remap36072", "remap36073", "remap36074",
+    "remap36761", "remap36762", "remap37313", "remap37314", "remap37330", "remap41602",
+    "remap41603", "spare_hys_48_sdfrtp_1", "spare_hys_49_sdfrtp_1", "spare_hys_50_sdfrtp_1", "spare_hys_53_sdfrtp_1", "spare_hys_54_sdfrtp_1",
+    "spare_hys_55_sdfrtp_1", "spare_hys_56_sdfrtp_1", "spare_hys_58_sdfrtp_1", "spare_hys_59_sdfrtp_1", "spare_hys_60_sdfrtp_1", "spare_hys_61_sdfrtp_1",
+    "spare_hys_63_sdfrtp_1", "_20701_", "_20729_", "_20758_", "_23438_", "_23510_",
+    "_23585_", "_24023_", "_24024_", "_24154_", "_24166_", "load_slew18010",
+    "load_slew39839", "load_slew39941", "load_slew40105", "load_slew42047", "rebuffer1337", "rebuffer14346",
+    "rebuffer1523", "rebuffer1907", "rebuffer21716", "rebuffer21719", "rebuffer21750", "rebuffer24622",
+    "rebuffer25575", "rebuffer26213", "rebuffer26215", "rebuffer28176", "rebuffer28889", "rebuffer30472",
+    "rebuffer30545", "rebuffer32550", "rebuffer32658", "rebuffer32703", "rebuffer32707", "rebuffer5552",
+    "rebuffer5570", "rebuffer7199", "rebuffer7457", "remap29537", "remap29654", "remap29690",
+    "remap29766", "remap29805", "remap31316", "remap31766", "remap31774", "remap33197",
+    "remap33217", "remap33371", "remap33372", "remap33791", "remap35087", "remap35471",
+    "remap35526", "remap35535", "remap35536", "remap36105", "remap36140", "remap36390",
+    "remap36391", "remap36447", "remap36448", "remap36622", "remap36864", "remap37071",
+    "remap37072", "remap37183", "remap41572", "u_crossbar.rank3*47*$_DFF_P_",
     "u_config_regs.hysteresis*", "u_config_regs.pending_hysteresis*",
 ]
