@@ -19,7 +19,8 @@ proc reset_center {inst} {
     list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# a buffer at (x, y) um driving a new net of the same name
+# A buffer at (x, y) um driving a new net named after it. A net of the same
+# name as a cell breaks the netlist that sign-off reads.
 proc reset_buffer {name cell input x y} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -29,7 +30,7 @@ proc reset_buffer {name cell input x y} {
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     [$inst findITerm X] connect $output
     return $inst
 }
