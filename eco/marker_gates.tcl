@@ -1,124 +1,129 @@
 # Orbit marker occupancy, at gate level on the spare kinds
 #
 # A spare flop beside each occupancy bit holds the snapshot. Its clock gate
-# opens on orbit_f, so it loads at the edge at which the orbit count rises,
-# and the reset is that of the occupancy register. A mux beside each output
-# register bit of the marker's field puts the snapshot in when the slot
-# carries the marker. The old D is 0 then, because a marker's bits 28:16
-# were zero. The selects come from the formatter's framing registers:
+# opens on orbit_f, so it loads at the edge at which the orbit count rises.
+# A mux beside each output register bit of the marker's field puts the
+# snapshot in when the slot carries the marker. The old D is 0 then, because
+# a marker's bits 28:16 were zero. The selects come from the formatter's
+# framing registers:
 #   marker in slot 0 = !crc_due & !packet_open & marker_pending
 #   marker in slot 1 =  crc_due & !packet_open & marker_pending
 # (slot 1 carries a marker only after a CRC word in slot 0). Each select is
 # built inverted and drives S, so A1 keeps the old D.
+#
+# Every wire that crosses the SRAM row starts and ends on a cell of drive 4
+# or more and is repeated at three heights of the middle channel. Gates of
+# drive 2 only make the selects beside the framing registers.
 
 set bits {0 1 2 3 4 5 6 7 8 9 10 11 12}
-set occupancy [lmap bit $bits { register u_admission.occupancy\[$bit\] }]
-set snapshot [take_each sdfrtp [lmap register $occupancy { center $register }] adm]
+set channel channel$::env(METAL_CHANNEL)
+set beside [dbu 100]
 
-# The reset of each snapshot flop comes from the clk reset net, among those
-# of the registers within 300 um outside admission_control, whose recovery
-# slack on the base's own parasitics is largest, at most three flops on one
-# net. The recovery paths at the end of the reset tree have little slack,
-# and thirteen more loads on the leaf of admission_control cost them
-# 0.26 ns.
-read_spef [file rootname $::env(STAGE_INPUT)].spef
-set reset_nets {}
-foreach flop $snapshot register $occupancy {
-    connect $flop D [pin_net $register Q]
-    lassign [center $flop] x y
-    set best ""
-    dict for {name inst} $registers {
-        if {![regexp {^(u_(crossbar|config_regs|crossing_counter|formatter)|g_slot|g_lane)} $name]} continue
-        lassign [center $inst] rx ry
-        if {abs($rx - $x) + abs($ry - $y) > [dbu 300]} continue
-        set pin [$inst findITerm RESET_B]
-        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
-        set net [$pin getNet]
-        if {[dict exists $reset_nets [$net getName]] && [dict get $reset_nets [$net getName]] >= 3} continue
-        set slack [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == RESET_B"] slack_max]
-        if {$best eq "" || $slack > [lindex $best 1]} { set best [list $net $slack] }
+# snapshot flops
+set occupancy [lmap bit $bits { register u_admission.occupancy\[$bit\] }]
+set snapshot [take_each sdfrtp [lmap register $occupancy { center $register }] adm 4]
+foreach flop $snapshot register $occupancy bit $bits {
+    set gap [distance [center $flop] [center $register]]
+    if {$gap > $beside} {
+        error [format "metal: %s stands %.0f um from occupancy bit %d" [inst_name $flop] [um $gap] $bit]
     }
-    if {$best eq ""} { error "metal: no clk reset net within 300 um of [inst_name $flop]" }
-    set net [lindex $best 0]
-    dict incr reset_nets [$net getName]
-    puts [format "metal: [inst_name $flop] takes its reset from [$net getName], %+.3f ns of recovery slack" [lindex $best 1]]
+    connect $flop D [pin_net $register Q]
+}
+
+# Each snapshot flop takes the reset net of the nearest register, at most
+# three flops to a net, so that no leaf of the reset tree gains more than
+# three loads.
+set resets {}
+dict for {name inst} $registers {
+    if {[string match spare_* $name]} continue
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [tied $pin]} continue
+    lappend resets [list [center $inst] [$pin getNet] $name]
+}
+set loads {}
+foreach flop $snapshot {
+    set best ""
+    foreach candidate $resets {
+        lassign $candidate point net name
+        if {[dict exists $loads [$net getName]] && [dict get $loads [$net getName]] >= 3} continue
+        set gap [distance $point [center $flop]]
+        if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $net $name] }
+    }
+    if {$best eq ""} { error "metal: no reset net for [inst_name $flop]" }
+    lassign $best gap net name
+    dict incr loads [$net getName]
+    puts [format "metal: %s takes its reset from %s, the net of %s %.1f um away" [inst_name $flop] [$net getName] $name [um $gap]]
     connect $flop RESET_B $net
 }
 
-# orbit_f to the snapshot's clock gates, through a repeater where the wire
-# crosses the SRAM row
+# load enable, from orbit_f to the snapshot's clock gates
 set gates {}
 foreach flop $snapshot {
     set gate [gate_of $flop]
     if {[lsearch -exact $gates $gate] < 0} { lappend gates $gate }
 }
 set orbit [register u_formatter.orbit_f]
-set crossing [channel_point $::env(METAL_CHANNEL)]
-set driver [take buf [center $orbit] link]
-connect $driver A [pin_net $orbit Q]
-set near [new_net marker_snapshot_enable_near]
-connect $driver X $near
-set repeater [take buf $crossing "channel$::env(METAL_CHANNEL)\[ab\]"]
-connect $repeater A $near
-set enable [new_net marker_snapshot_enable]
-connect $repeater X $enable
+set enable [relay [pin_net $orbit Q] [center $orbit] [list {link|m[0-9]+} link ${channel}a ${channel}b ${channel}c] \
+    marker_snapshot_enable]
 foreach gate $gates {
     connect $gate GATE $enable
 }
 
-# framing selects, beside the output register
-set marker_pending [pin_net [register u_formatter.marker_pending] Q]
-set crc_due [pin_net [register u_formatter.crc_due] Q]
-set packet_open [pin_net [register u_formatter.packet_open] Q]
-set anchor [center [register u_formatter.link_frame\[48\]]]
+# framing selects, beside the framing registers
+set framing [lmap name {marker_pending crc_due packet_open} { register u_formatter.$name }]
+lassign [lmap register $framing { pin_net $register Q }] marker_pending crc_due packet_open
+set anchor [centroid [lmap register $framing { center $register }]]
+set local {link|m[0-9]+}
 
-set closed [take nor2 $anchor link]
+set closed [take nor2 $anchor $local 2]
 connect $closed A $crc_due
 connect $closed B $packet_open
 connect $closed Y [new_net marker_no_crc_no_packet]
-set slot0 [take nand2 $anchor link]
+set slot0 [take nand2 $anchor $local 2]
 connect $slot0 A [pin_net $closed Y]
 connect $slot0 B $marker_pending
-set slot0_n [new_net marker_slot0_n]
-connect $slot0 Y $slot0_n
+connect $slot0 Y [new_net marker_slot0_gate]
 
-set not_pending [take inv $anchor link]
+set not_pending [take inv $anchor $local 2]
 connect $not_pending A $marker_pending
 connect $not_pending Y [new_net marker_pending_n]
-set between [take nor2 $anchor link]
+set between [take nor2 $anchor $local 2]
 connect $between A $packet_open
 connect $between B [pin_net $not_pending Y]
 connect $between Y [new_net marker_between_packets]
-set slot1 [take nand2 $anchor link]
+set slot1 [take nand2 $anchor $local 2]
 connect $slot1 A [pin_net $between Y]
 connect $slot1 B $crc_due
-set slot1_n [new_net marker_slot1_n]
-connect $slot1 Y $slot1_n
+connect $slot1 Y [new_net marker_slot1_gate]
 
-# snapshot bits across the SRAM row and into the output register: an
-# inverting stage beside each snapshot flop, a repeater where the wire
-# crosses the row and a second inverting stage near the output register,
-# which drives the two muxes of the bit
+# Each select reaches the 13 muxes of its slot through a buffer beside its
+# gate and a buf_8 of the link pool among the muxes.
+set selects {}
+foreach gate [list $slot0 $slot1] slot {0 1} first {48 16} {
+    set near [relay [pin_net $gate Y] [center $gate] [list $local] marker_slot${slot}_n]
+    set muxes [centroid [lmap bit $bits { center [register u_formatter.link_frame\[[expr {$first + $bit}]\]] }]]
+    set fanout [take buf $muxes link 8]
+    connect $fanout A $near
+    set select [new_net marker_slot${slot}_select]
+    connect $fanout X $select
+    lappend selects $select
+}
+
+# snapshot bits across the SRAM row to a buffer between the two output
+# register bits, which drives their muxes
 foreach flop $snapshot bit $bits {
-    lassign [take_inverter [center $flop] {adm|hys|m[0-9]+}] first input output
-    connect $first $input [pin_net $flop Q]
-    set near [new_net marker_occupancy_near_$bit]
-    connect $first $output $near
-    set repeater [take buf $crossing "channel$::env(METAL_CHANNEL)\[ab\]"]
-    connect $repeater A $near
-    set across [new_net marker_occupancy_across_$bit]
-    connect $repeater X $across
+    set across [relay [pin_net $flop Q] [center $flop] [list ${channel}c ${channel}b ${channel}a] marker_occupancy_$bit]
     set outputs [lmap index [list [expr {48 + $bit}] [expr {16 + $bit}]] { register u_formatter.link_frame\[$index\] }]
-    lassign [take_inverter [midpoint [center [lindex $outputs 0]] [center [lindex $outputs 1]]] {link|m[0-9]+}] second input output
-    connect $second $input $across
+    set receiver [take buf [centroid [lmap register $outputs { center $register }]] link 4]
+    connect $receiver A $across
     set far [new_net marker_occupancy_$bit]
-    connect $second $output $far
-    foreach register $outputs select [list $slot0_n $slot1_n] {
+    connect $receiver X $far
+    foreach register $outputs select $selects {
         set mux [take mux2 [center $register] link]
         connect $mux A1 [pin_net $register D]
         connect $mux A0 $far
         connect $mux S $select
-        set frame [new_net marker_frame_[regsub -all {\D} [lindex [split [plain [$register getName]] "$"] 0] ""]]
+        set frame [new_net marker_frame_[regsub -all {\D} [lindex [split [inst_name $register] "$"] 0] ""]]
         connect $mux X $frame
         connect $register D $frame
     }

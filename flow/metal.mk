@@ -145,19 +145,42 @@ spare-report:
 	$(PYTHON_EXE) flow/spare_report.py $(SPARE_REPORT_DEF) --reach $(SPARE_REACH) --needs "$(SPARE_NEEDS)" \
 	  | tee $(REPORTS)/spare_report.txt
 
-# The cells that each class of late change asks for, by kind and place, on
-# a layout given as SPARE_DRY_LAYOUT (an .odb); nothing is changed.
+# Each class of late change (SPARE_DRY_CASES) is mapped onto the free spares
+# of a candidate layout (SPARE_DRY_LAYOUT, an .odb), connected and routed
+# globally, and its changed nets are timed at ss. A class passes when no
+# changed net has a slew above SPARE_DRY_SLEW ns or a load above
+# SPARE_DRY_LOAD of its limit, and it fails when the patch is refused or
+# stops. Nothing is written back to the layout.
 SPARE_DRY_CASES ?= $(METAL_PATCH) $(sort $(wildcard tests/cases/spares/*.tcl))
+SPARE_DRY_SLEW = 0.625
+SPARE_DRY_LOAD = 0.85
 spare-dry-runs:
 	@test -f "$(SPARE_DRY_LAYOUT)" || { echo "no SPARE_DRY_LAYOUT given"; exit 1; }
+	@test -n "$(strip $(SPARE_DRY_CASES))" || { echo "no SPARE_DRY_CASES given"; exit 1; }
 	@mkdir -p $(BUILD)/spare_dry_runs
-	@for case in $(SPARE_DRY_CASES); do \
-	  log=$(BUILD)/spare_dry_runs/$$(basename $$case .tcl).log; \
-	  STAGE=metal_patch STAGE_INPUT=$(SPARE_DRY_LAYOUT) STAGE_OUTPUT=$(BUILD)/spare_dry_runs/unused METAL_NETS=/dev/null \
-	    METAL_DRY_RUN=1 METAL_PATCH=$$case $(PNR_RUN) flow/metal_patch.tcl > $$log 2>&1; \
-	  grep -q "^metal dry run: [0-9]* cells" $$log || { echo "dry run of $$case did not finish, see $$log"; exit 1; }; \
-	  echo "$$case: $$(grep '^metal dry run: [0-9]* [a-z]' $$log | sed 's/metal dry run: //' | paste -sd, | sed 's/,/, /g')"; \
-	done
+	@status=0; runs=$(BUILD)/spare_dry_runs; row="%-16s %7s %8s %9s  %s\n"; \
+	printf "$$row" class "leg um" "slew ns" "cap/limit" result > $$runs/table.txt; \
+	: > $$runs/details.txt; \
+	for case in $(SPARE_DRY_CASES); do \
+	  name=$$(basename $$case .tcl); log=$$runs/$$name.log; \
+	  STAGE=metal_patch STAGE_INPUT=$(SPARE_DRY_LAYOUT) STAGE_OUTPUT=$$runs/$$name METAL_PATCH=$$case \
+	    METAL_DRY_RUN=1 METAL_DRY_SLEW=$(SPARE_DRY_SLEW) METAL_DRY_LOAD=$(SPARE_DRY_LOAD) \
+	    $(PNR_RUN) flow/metal_patch.tcl > $$log 2>&1; \
+	  result=$$(sed -n 's/^metal dry run: \(PASS\|FAIL\)$$/\1/p' $$log); \
+	  if [ -z "$$result" ]; then \
+	    reason=$$(grep -m1 "^Error\|^\[ERROR" $$log | sed 's/^Error: [^ ]* [0-9]* //'); \
+	    printf "$$row" $$name - - - "did not finish: $${reason:-no error given}, see $$log" >> $$runs/table.txt; \
+	    status=1; continue; \
+	  fi; \
+	  figure() { sed -n "s/^metal dry run: $$1 \([0-9.]*\) .*/\1/p" $$log; }; \
+	  printf "$$row" $$name "$$(figure "longest leg")" "$$(figure "worst slew")" "$$(figure "worst capacitance")" $$result >> $$runs/table.txt; \
+	  echo "$$name: $$(sed -n 's/^metal dry run: cells //p' $$log)" >> $$runs/details.txt; \
+	  grep "^metal dry run: \(longest\|worst\)" $$log | sed "s/^metal dry run:/$$name:/" >> $$runs/details.txt; \
+	  [ $$result = PASS ] || status=1; \
+	done; \
+	cat $$runs/table.txt $$runs/details.txt; \
+	echo "spare dry runs: limits $(SPARE_DRY_SLEW) ns and $(SPARE_DRY_LOAD) of the capacitance limit at ss"; \
+	exit $$status
 
 # The project's own checks on a marker revision: MARKER=base or eco picks
 # the run, its design description, its base layers and its sign-off runs.

@@ -4,44 +4,30 @@ load_stage
 
 set block [ord::get_db_block]
 set reach [dbu $::env(SPARE_REACH)]
+set weak_reach [dbu $::env(METAL_WEAK_REACH)]
 
-# A dry run, on a layout without spares, only lists the cells that the patch
-# asks for: each stands in as dry_<n>_<kind>_<x>_<y> and connects nothing.
+# A dry run maps and connects the patch on the layout given and routes the
+# changed nets globally, then reports their slew and load at ss. It writes
+# nothing back.
 set dry [expr {[info exists ::env(METAL_DRY_RUN)] && $::env(METAL_DRY_RUN)}]
-set needs {}
-proc dry_cell {kind point cluster} {
-    global needs
-    lassign $point x y
-    set name "dry_[llength $needs]_${kind}_${x}_$y"
-    lappend needs [list $kind $cluster $x $y]
-    return $name
-}
 
 proc plain {name} {
     string map {\\ ""} $name
 }
 
 proc center {inst} {
-    if {[regexp {^dry_\d+_[a-z0-9]+_(-?\d+)_(-?\d+)$} $inst -> x y]} { return [list $x $y] }
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc midpoint {a b} {
-    list [expr {([lindex $a 0] + [lindex $b 0]) / 2}] [expr {([lindex $a 1] + [lindex $b 1]) / 2}]
+proc centroid {points} {
+    set count [llength $points]
+    list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / $count}] \
+        [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / $count}]
 }
 
-# middle of the channel east of SRAM k, where a wire crosses the SRAM row
-proc channel_point {k} {
-    global block
-    set srams {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} { lappend srams [list [[$inst getBBox] xMin] $inst] }
-    }
-    set srams [lmap entry [lsort -integer -index 0 $srams] { lindex $entry 1 }]
-    set west [[lindex $srams $k] getBBox]
-    set east [[lindex $srams [expr {$k + 1}]] getBBox]
-    list [expr {([$west xMax] + [$east xMin]) / 2}] [expr {([$west yMin] + [$west yMax]) / 2}]
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
 # registers by RTL name
@@ -59,15 +45,20 @@ proc register {name} {
 }
 
 proc inst_name {inst} {
-    if {[string match dry_* $inst]} { return $inst }
     plain [$inst getName]
 }
 
 proc pin_net {inst pin} {
-    if {[string match dry_* $inst]} { return "dry_net" }
     set net [[$inst findITerm $pin] getNet]
-    if {$net eq "NULL"} { error "metal: [plain [$inst getName]]/$pin has no net" }
+    if {$net eq "NULL"} { error "metal: [inst_name $inst]/$pin has no net" }
     return $net
+}
+
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
 }
 
 proc tied {iterm} {
@@ -105,126 +96,124 @@ proc free {inst} {
     return 1
 }
 
-# nearest free spare of a kind (any drive) within reach of a point
+# Spares by cluster, kind and drive. Kind and drive are those of the cell,
+# since a repair of the base layers may have resized a spare since it was
+# named.
+set spares {}
+set resized {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_([a-z0-9]+)_\d+_(.+)$} [$inst getName] -> cluster named]} continue
+    if {![regexp {__(([a-z0-9]+)_(\d+))$} [[$inst getMaster] getName] -> cell kind drive]} continue
+    lappend spares [list $inst $cluster $kind $drive]
+    if {$cell ne $named} { dict lappend resized "$named to $cell" [$inst getName] }
+}
+dict for {change names} $resized {
+    puts "metal: [llength $names] spares resized from $change in the base layers, [join [lrange $names 0 2] {, }]"
+}
+
+proc candidates {kind cluster least} {
+    global spares taken
+    set found {}
+    foreach spare $spares {
+        lassign $spare inst spare_cluster spare_kind drive
+        if {$spare_kind ne $kind || $drive < $least || ![regexp "^($cluster)\$" $spare_cluster]} continue
+        if {[dict exists $taken [$inst getName]] || ![free $inst]} continue
+        lappend found $inst
+    }
+    return $found
+}
+
+proc use {inst distance} {
+    global taken used
+    $inst setDoNotTouch 0
+    dict set taken [$inst getName] 1
+    lappend used [list [$inst getName] [format %.1f [um $distance]]]
+}
+
+# Nearest free spare of a kind and of drive least or more, within reach of
+# a point, or anywhere in its cluster with limit any.
 set taken {}
 set used {}
-proc take {kind point cluster {drive {\d+}}} {
-    global block reach taken used dry
-    if {$dry} { return [dry_cell $kind $point $cluster] }
-    lassign $point x y
+proc take {kind point cluster {least 1} {limit ""}} {
+    global reach
+    set bound [expr {$limit eq "any" ? "Inf" : $reach}]
     set best ""
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![regexp "^spare_($cluster)_\\d+_${kind}_($drive)\$" $name]} continue
-        if {[dict exists $taken $name] || ![free $inst]} continue
-        lassign [center $inst] spare_x spare_y
-        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-        if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 1])} {
+    foreach inst [candidates $kind $cluster $least] {
+        set distance [distance [center $inst] $point]
+        if {$distance <= $bound && ($best eq "" || $distance < [lindex $best 1])} {
             set best [list $inst $distance]
         }
     }
     if {$best eq ""} {
-        error "metal: no free $kind spare of cluster $cluster within $::env(SPARE_REACH) um of ([um $x], [um $y])"
+        set where [format "within %s um of (%.0f, %.0f)" $::env(SPARE_REACH) [um [lindex $point 0]] [um [lindex $point 1]]]
+        error "metal: no free $kind spare of drive $least or more in cluster $cluster[expr {$limit eq "any" ? "" : " $where"}]"
     }
-    lassign $best inst distance
-    $inst setDoNotTouch 0
-    dict set taken [$inst getName] 1
-    lappend used [list [$inst getName] [format %.1f [um $distance]]]
-    return $inst
+    use {*}$best
+    lindex $best 0
 }
 
 # one spare for each point, nearest pairs first
-proc take_each {kind points cluster} {
-    global block reach taken used dry
-    if {$dry} { return [lmap point $points { dry_cell $kind $point $cluster }] }
+proc take_each {kind points cluster {least 1}} {
+    global reach
     set pairs {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![regexp "^spare_($cluster)_\\d+_${kind}_\\d+\$" $name]} continue
-        if {[dict exists $taken $name] || ![free $inst]} continue
-        lassign [center $inst] spare_x spare_y
+    foreach inst [candidates $kind $cluster $least] {
         set index 0
         foreach point $points {
-            set distance [expr {abs($spare_x - [lindex $point 0]) + abs($spare_y - [lindex $point 1])}]
+            set distance [distance [center $inst] $point]
             if {$distance <= $reach} { lappend pairs [list $distance $index $inst] }
             incr index
         }
     }
     set chosen {}
+    set busy {}
     foreach pair [lsort -integer -index 0 $pairs] {
         lassign $pair distance index inst
-        if {[dict exists $chosen $index] || [dict exists $taken [$inst getName]]} continue
+        if {[dict exists $chosen $index] || [dict exists $busy $inst]} continue
         dict set chosen $index [list $inst $distance]
-        dict set taken [$inst getName] 1
+        dict set busy $inst 1
     }
     set result {}
     for {set index 0} {$index < [llength $points]} {incr index} {
         if {![dict exists $chosen $index]} {
-            error "metal: no free $kind spare of cluster $cluster for point $index"
+            error "metal: no free $kind spare of drive $least or more in cluster $cluster for point $index"
         }
-        lassign [dict get $chosen $index] inst distance
-        $inst setDoNotTouch 0
-        lappend used [list [$inst getName] [format %.1f [um $distance]]]
-        lappend result $inst
+        use {*}[dict get $chosen $index]
+        lappend result [lindex [dict get $chosen $index] 0]
     }
     return $result
 }
 
-# An inverting stage from the nearest free gate that can serve as one, with
-# its other inputs retied high through its own tie cell where low will not
-# do: a nand2 (B high), an a21oi (A2 high, B1 low), an o21ai (B1 high, A2
-# low) or an xor2 (B high), at drive 2 or more. A nor2 would do with its
-# inputs as they are, but its pull-up is too weak for a long wire. Returns
-# the cell with its input and output pins.
-set inverting {inv {A Y {}} nand2 {A Y B} a21oi {A1 Y A2} o21ai {A1 Y B1} xor2 {A X B}}
-proc take_inverter {point cluster} {
-    global block dry inverting
-    if {$dry} { return [list [dry_cell inv $point $cluster] A Y] }
-    set best ""
-    dict for {kind use} $inverting {
-        if {[catch {take $kind $point $cluster {[2-9]|1[0-9]}} inst]} continue
-        lassign [center $inst] x y
-        set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
-        if {$best ne ""} {
-            if {$distance >= [lindex $best 1]} { release $inst; continue }
-            release [lindex $best 0]
-        }
-        set best [list $inst $distance $use]
+proc half_perimeter {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [center [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
     }
-    if {$best eq ""} { error "metal: no free inverting spare of cluster $cluster within $::env(SPARE_REACH) um" }
-    lassign $best inst distance use
-    lassign $use input output high_pins
-    foreach pin $high_pins {
-        set low [[$inst findITerm $pin] getNet]
-        set high_name [regsub {_LO$} [$low getName] _HI]
-        set high [$block findNet $high_name]
-        if {$high eq "NULL"} {
-            set tie [$block findInst [regsub {_HI$} $high_name ""]]
-            set high [new_net $high_name]
-            connect $tie HI $high
-        }
-        connect $inst $pin $high
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
     }
-    return [list $inst $input $output]
+    if {[llength $xs] < 2} { return 0 }
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
 }
 
-# gives back a spare that take handed out and the caller did not use
-proc release {inst} {
-    global taken used
-    dict unset taken [$inst getName]
-    set index [lsearch -exact -index 0 $used [$inst getName]]
-    set used [lreplace $used $index $index]
-    $inst setDoNotTouch 1
-}
-
-# every net that gains or loses a pin is routed again
+# Every net that gains or loses a pin is routed again. Its half-perimeter
+# before the first edit is kept for the check of weak drivers.
 set changed {}
+set spread {}
 proc connect {inst pin net} {
-    global changed dry
-    if {$dry} return
+    global changed spread
     set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} { error "metal: [plain [$inst getName]] has no pin $pin" }
+    if {$iterm eq "NULL"} { error "metal: [inst_name $inst] has no pin $pin" }
     set old [$iterm getNet]
+    foreach touched [list $old $net] {
+        if {$touched ne "NULL" && ![dict exists $spread [$touched getName]]} {
+            dict set spread [$touched getName] [half_perimeter $touched]
+        }
+    }
     # dont_touch refuses the edit, so it is lifted for the edit alone
     set objects [list $inst $net]
     if {$old ne "NULL"} { lappend objects $old }
@@ -240,62 +229,53 @@ proc connect {inst pin net} {
 }
 
 proc new_net {name} {
-    global block changed dry
-    if {$dry} { return "dry_net" }
+    global block changed
     if {[$block findNet $name] ne "NULL"} { error "metal: net $name exists" }
     set net [odb::dbNet_create $block $name]
     dict set changed $name 1
     return $net
 }
 
+# A net carried through a buffer of drive 4 or more in each cluster in turn,
+# each the nearest to the last stage. Returns the far net.
+proc relay {net point clusters name} {
+    set index 0
+    foreach cluster $clusters {
+        set repeater [take buf $point $cluster 4 any]
+        connect $repeater A $net
+        set net [new_net ${name}_$index]
+        connect $repeater X $net
+        set point [center $repeater]
+        incr index
+    }
+    return $net
+}
+
 # clock gate behind a flop, through the clock buffers of its tree
 proc gate_of {flop} {
-    global dry dry_gate
-    if {$dry} {
-        if {![info exists dry_gate]} { set dry_gate [dry_cell sdlclkp [center $flop] gate] }
-        return $dry_gate
-    }
     set net [[$flop findITerm CLK] getNet]
     while 1 {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq ""} { error "metal: no clock gate behind [plain [$flop getName]]" }
-        set cell [[$driver getMaster] getName]
-        if {[string match *dlclkp* $cell]} { return $driver }
-        set input [$driver findITerm A]
-        if {$input eq "NULL"} { error "metal: [plain [$flop getName]] is clocked by $cell" }
+        set output [driver $net]
+        if {$output eq ""} { error "metal: no clock gate behind [inst_name $flop]" }
+        set inst [$output getInst]
+        set cell [[$inst getMaster] getName]
+        if {[string match *dlclkp* $cell]} { return $inst }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { error "metal: [inst_name $flop] is clocked by $cell" }
         set net [$input getNet]
     }
 }
 
-if {!$dry} {
-    foreach {layer adjust} $::env(ROUTE_ADJUST) {
-        set_global_routing_layer_adjustment $layer $adjust
-    }
-    global_route -start_incremental
+foreach {layer adjust} $::env(ROUTE_ADJUST) {
+    set_global_routing_layer_adjustment $layer $adjust
 }
+global_route -start_incremental
 source $::env(METAL_PATCH)
 
-if {$dry} {
-    set by_kind {}
-    foreach need $needs {
-        lassign $need kind cluster x y
-        puts [format "metal dry run: %s for %s at (%.0f, %.0f) um" $kind $cluster [um $x] [um $y]]
-        dict incr by_kind $kind
-    }
-    dict for {kind count} $by_kind {
-        puts "metal dry run: $count $kind"
-    }
-    puts "metal dry run: [llength $needs] cells"
-    exit 0
-}
-
-# report and hand-over to the router
 foreach entry $used {
     puts "metal: [lindex $entry 0] used, [lindex $entry 1] um from its anchor"
 }
+
 # A net with an antenna fault in an earlier round gets a free spare diode
 # beside the load farthest from its driver, and beside every load once it
 # faults again.
@@ -313,29 +293,46 @@ if {[info exists ::env(METAL_DIODES)] && [file exists $::env(METAL_DIODES)]} {
             if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} continue
             set iterm
         }]
-        if {$count == 1} {
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} { set driver [center [$iterm getInst]] }
-            }
-            if {$driver ne ""} {
-                set far [lindex [lsort -integer -decreasing -index 0 [lmap iterm $loads {
-                    lassign [center [$iterm getInst]] x y
-                    list [expr {abs($x - [lindex $driver 0]) + abs($y - [lindex $driver 1])}] $iterm
-                }]] 0 1]
-                set loads [list $far]
-            } else {
-                set loads [lrange $loads 0 0]
-            }
+        set output [driver $net]
+        if {$count == 1 && $output ne ""} {
+            set source [center [$output getInst]]
+            set far [lindex [lsort -integer -decreasing -index 0 [lmap iterm $loads {
+                list [distance [center [$iterm getInst]] $source] $iterm
+            }]] 0 1]
+            set loads [list $far]
+        } elseif {$count == 1} {
+            set loads [lrange $loads 0 0]
         }
         foreach iterm $loads {
-            connect [take diode [center [$iterm getInst]] {[a-z0-9]+}] DIODE $net
+            connect [take diode [center [$iterm getInst]] {adm|link|m[0-9]+|read[0-9]+|channel[0-9][a-c]}] DIODE $net
         }
     }
 }
 
-# Clock and grid nets keep their wires, and a changed net has one driver.
+# A driver of drive 2 or less may carry a changed net no further than
+# METAL_WEAK_REACH. On a net of the base layers only the half-perimeter that
+# the patch adds counts, since the rest was signed off with the base. Tie
+# cells are left out because their nets never switch.
 set nets [lsort [dict keys $changed]]
+set spans {}
+set weak {}
+foreach name $nets {
+    set net [$block findNet $name]
+    set span [expr {[half_perimeter $net] - ([dict exists $spread $name] ? [dict get $spread $name] : 0)}]
+    dict set spans $name $span
+    set output [driver $net]
+    if {$output eq "" || $span <= $weak_reach} continue
+    set cell [[[$output getInst] getMaster] getName]
+    if {[string match *__conb_* $cell] || ![regexp {_(\d+)$} $cell -> drive] || $drive > 2} continue
+    puts [format "metal: %s, driven by %s (%s), reaches %.0f um further" $name [inst_name [$output getInst]] $cell [um $span]]
+    lappend weak $name
+}
+if {[llength $weak]} {
+    error "metal: [llength $weak] nets with a driver of drive 2 or less reach further than $::env(METAL_WEAK_REACH) um"
+}
+
+# Clock and grid nets keep their wires, and a changed net with pins has
+# exactly one driver.
 foreach name $nets {
     set net [$block findNet $name]
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
@@ -345,16 +342,100 @@ foreach name $nets {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { incr drivers }
     }
-    if {$drivers > 1} { error "metal: $name has $drivers drivers" }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { incr drivers }
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$drivers > 1 || ($drivers == 0 && $pins > 0)} { error "metal: $name has $drivers drivers" }
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-set handle [open $::env(METAL_NETS) w]
-puts $handle [join $nets "\n"]
-close $handle
+if {!$dry} {
+    set handle [open $::env(METAL_NETS) w]
+    puts $handle [join $nets "\n"]
+    close $handle
+}
 
 puts "metal: [llength $used] spares used, [llength $nets] nets to route"
 global_route -end_incremental
+
+if {$dry} {
+    # The estimate takes each layer's resistance and capacitance from the
+    # max-RC extraction rules (MAX_RC_RULES), for a wire with no neighbour
+    # in reach, over the layer below and under the layer above. On the 111
+    # pins of the first marker layout's changed nets that extraction at max
+    # RC put over the 0.75 ns limit, this estimate on their global routes
+    # read 0.86 to 1.29 times the extracted slew, 1.03 in the median, so a
+    # dry run's 0.625 ns stays under the limit after extraction. Nets outside
+    # the change carry no parasitics here.
+    set handle [open $::env(MAX_RC_RULES)]
+    set rules [split [read $handle] "\n"]
+    close $handle
+    set tech [ord::get_db_tech]
+    set lowest [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+    set highest [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+    foreach layer [$tech getLayers] {
+        set level [$layer getRoutingLevel]
+        if {$level < $lowest || $level > $highest} continue
+        set start [lsearch -exact $rules "Metal $level OVER [expr {$level - 1}] UNDER [expr {$level + 1}]"]
+        if {$start < 0 || ![regexp {^DIST count (\d+) width} [lindex $rules [expr {$start + 1}]] -> rows]} {
+            error "metal: no rule for [$layer getName] between its neighbours in $::env(MAX_RC_RULES)"
+        }
+        lassign [lindex $rules [expr {$start + 1 + $rows}]] spacing coupling fringe resistance
+        if {$coupling != 0} { error "metal: the rule for [$layer getName] ends on a coupled wire" }
+        set capacitance [expr {2 * $fringe}]
+        set_layer_rc -layer [$layer getName] -capacitance $capacitance -resistance $resistance
+        puts [format "metal dry run: %s at %.3f fF and %.2f ohm per um" [$layer getName] [expr {$capacitance * 1e3}] [expr {$resistance * 1e3}]]
+    }
+    estimate_parasitics -global_routing
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+
+    # worst slew and load on the changed nets, tie nets left out
+    set report [open $::env(STAGE_OUTPUT).limits.txt w]
+    set slew {0 none}
+    set load {0 none}
+    foreach name $nets {
+        set output [driver [$block findNet $name]]
+        if {$output ne "" && [string match *__conb_* [[[$output getInst] getMaster] getName]]} continue
+        set net [get_nets -quiet $name]
+        if {[llength $net] != 1} { error "metal: the timer finds no net $name" }
+        report_check_types -max_slew -max_capacitance -net $net -corner slow -digits 4 > $::env(STAGE_OUTPUT).net.txt
+        set handle [open $::env(STAGE_OUTPUT).net.txt]
+        set text [read $handle]
+        close $handle
+        puts $report "$name\n$text"
+        set check ""
+        set rows 0
+        foreach line [split $text "\n"] {
+            if {$line eq "max slew"} { set check slew }
+            if {$line eq "max capacitance"} { set check load }
+            if {$check eq "" || ![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)} $line -> pin limit value]} continue
+            incr rows
+            set figure [expr {$check eq "slew" ? $value : $value / $limit}]
+            if {$figure > [lindex [set $check] 0]} { set $check [list $figure $pin] }
+        }
+        if {!$rows} {
+            close $report
+            error "metal: no slew or load check on $name, see $::env(STAGE_OUTPUT).limits.txt"
+        }
+    }
+    close $report
+    file delete $::env(STAGE_OUTPUT).net.txt
+
+    set kinds {}
+    foreach entry $used {
+        regexp {^spare_[a-z0-9]+_\d+_(.+)$} [lindex $entry 0] -> kind
+        dict incr kinds $kind
+    }
+    set longest [lindex [lsort -stride 2 -index 1 -integer -decreasing $spans] 0]
+    puts "metal dry run: cells [join [lmap {kind count} [lsort -stride 2 $kinds] { list $kind $count }] {, }]"
+    puts [format "metal dry run: longest leg %.0f um, %s" [um [dict get $spans $longest]] $longest]
+    puts [format "metal dry run: worst slew %.3f ns, %s" {*}$slew]
+    puts [format "metal dry run: worst capacitance %.2f of the limit, %s" {*}$load]
+    set pass [expr {[lindex $slew 0] <= $::env(METAL_DRY_SLEW) && [lindex $load 0] <= $::env(METAL_DRY_LOAD)}]
+    puts "metal dry run: [expr {$pass ? "PASS" : "FAIL"}]"
+    exit 0
+}
 
 # Clock nets are held: their wires become special wires, which the router
 # never moves, and are taken off again before the DEF is written, so that

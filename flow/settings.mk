@@ -206,5 +206,8 @@ export SPARE_REACH = 400
 export SPARE_NEEDS = nand2 1 nor2 1 inv 1 a21oi 1 o21ai 1 mux2 1 xor2 1 buf 1 dlygate4sd3 1 diode 1 sdfrtp 1
 export METAL_PATCH = eco/marker_gates.tcl
 export METAL_CHANNEL = 3
+# A changed net from a drive-2 gate may reach this many um, so that the
+# weakest such spare (a21oi_2, rising) stays within 0.75 ns at ss.
+export METAL_WEAK_REACH = 130
 METAL_ROUNDS = 6
-METAL_SETTINGS = SPARE_REACH METAL_PATCH METAL_CHANNEL
+METAL_SETTINGS = SPARE_REACH METAL_PATCH METAL_CHANNEL METAL_WEAK_REACH
