@@ -601,7 +601,32 @@ constant                           1 tie cell                             beside
                                    channel                                formatter
 =================================  =====================================  ============================
 
-The plan follows from that. A module of common gates (2 nand2, 2 nor2,
+The plan follows from that, with the drives that the first layouts showed
+to be missing. On the second base-layer build each class is its real
+gate-level patch (``tests/cases/spares`` and the marker patch), mapped onto
+the candidate base's free spares, routed on global routes and judged at ss by
+the slew and load of its changed nets, estimated from max-RC layer values
+(``make spare-dry-runs``, limits 0.625 ns and 85% of the load limit). On the
+second build's base layers only the constant passes. The marker's estimate
+reads 0.802 ns on the net from ``orbit_f`` to its first relay, although its
+routed layout keeps every changed net under 0.75 ns on the flow's max-RC
+extraction. The long wire and the qualifier are refused, because a drive-2
+gate would drive more than 130 um, and the settings field finds no a21oi
+within 400 um of the bridge. The shortfalls are named in the release record
+(``runs/spares_metal.rst``):
+
+========================  ==========  =========  =========  =================================
+class                     longest     worst      worst      result
+                          leg (um)    slew (ns)  load
+========================  ==========  =========  =========  =================================
+marker field              545         0.802      0.53       over the slew limit
+constant                  229         0.096      0.00       pass
+16-bit word across row    --          --         --         refused: 7 nets from drive 2
+qualifier in 8 units      --          --         --         refused: 13 nets from drive 2
+6-bit setting             --          --         --         no a21oi within reach of bridge
+========================  ==========  =========  =========  =================================
+
+A module of common gates (2 nand2, 2 nor2,
 2 inv, 1 a21oi, 1 o21ai, 2 mux2, 1 xor2, 2 buf_4, 1 buf_8, 1 delay cell,
 2 diodes and 2 reset flip-flops behind a clock gate, with three tie cells)
 stands at 11 places along the south band and at two heights of the north
@@ -613,7 +638,7 @@ admission_control, with two clock gates, 4 buf_4, 2 buf_8 and two diodes.
 Repeater clusters of 12 buf_4 and 4 buf_8 stand at a quarter, a half and
 three quarters of the SRAM row's height in the channels east of SRAMs 2, 3
 and 4, so that every long leg across the row starts and ends on a drive of
-4 or more and no leg is longer than about 230 um. The strip east of
+4 or more, with a repeater at each height. The strip east of
 admission_control is kept for the hysteresis ECO, with 16 reset flip-flops
 on the loop's own clock tap, more than the 12 that the ECO adds, and the
 ECO takes its new flip-flops there. The clusters beside the registers are

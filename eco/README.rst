@@ -249,6 +249,11 @@ the snapshot, its module gate opens on ``orbit_f``, and a mux beside each
 output register bit of the marker's field puts the snapshot in when the slot
 carries a marker, selected by two nand2 from the framing registers. The old
 D input of those bits is 0 whenever the mux selects the snapshot, because a
-marker's bits 28:16 were zero, so the mux stands in for an OR. Equivalence
-of each marker layout's netlist with its resynthesized RTL is sign-off's
-equiv check.
+marker's bits 28:16 were zero, so the mux stands in for an OR. Every wire
+that crosses the SRAM row starts and ends on a spare of drive 4 or more and
+takes a buffer at each of the three repeater heights of the middle channel.
+The enable and the two selects reach their loads through buffers, and
+drive-2 gates make only the selects beside the framing registers. The
+mapping refuses a changed net of more than 130 um from a drive-2 gate.
+Equivalence of each marker layout's netlist with its resynthesized RTL is
+sign-off's equiv check.
