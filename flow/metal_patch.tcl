@@ -471,14 +471,30 @@ close $handle
 # is followed by another. METAL_ROUTE_OPTIONS may ask it to cure antennas by
 # metal alone, since no cell may be added.
 set cells [llength [$block getInsts]]
-for {set call 1} {$call <= 3} {incr call} {
+# From the third call on, the signal nets of the markers that are left lose
+# their wires and are routed again from new guides: on the revision, calls
+# on the same wires stalled at shorts by the SRAM's corners in the middle
+# channel, as the ECO's did.
+for {set call 1} {$call <= 6} {incr call} {
     detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
         -output_drc $::env(REPORTS)/metal.drc.rpt -verbose 1 {*}$::env(METAL_ROUTE_OPTIONS)
     set handle [open $::env(REPORTS)/metal.drc.rpt]
-    set markers [regexp -all -line {^\s*violation type} [read $handle]]
+    set report [read $handle]
     close $handle
+    set markers [regexp -all -line {^\s*violation type} $report]
     puts "metal: router call $call, $markers violations"
     if {!$markers} break
+    if {$call < 2} continue
+    set rerouted {}
+    global_route -start_incremental
+    foreach entry [lsort -unique [regexp -all -inline {net:\S+} $report]] {
+        set net [$block findNet [string range $entry 4 end]]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        lappend rerouted [$net getName]
+    }
+    global_route -end_incremental
+    puts "metal: [llength $rerouted] nets of the markers routed again"
 }
 if {[llength [$block getInsts]] != $cells} {
     error "metal: the router changed the cell count from $cells to [llength [$block getInsts]]"
