@@ -30,9 +30,10 @@ foreach flop $snapshot register $occupancy bit $bits {
     connect $flop D [pin_net $register Q]
 }
 
-# Each snapshot flop takes the reset net of the nearest register, at most
-# three flops to a net, so that no leaf of the reset tree gains more than
-# three loads.
+# Each snapshot flop takes, among the reset nets of the registers within
+# 300 um, the one with the fewest pins, at most three flops to a net. The
+# nearest net was a leaf beside occupancy that the hysteresis ECO had
+# already loaded with three flops, and six more pins put it at 0.76 ns.
 set resets {}
 dict for {name inst} $registers {
     if {[string match spare_* $name]} continue
@@ -45,14 +46,20 @@ foreach flop $snapshot {
     set best ""
     foreach candidate $resets {
         lassign $candidate point net name
-        if {[dict exists $loads [$net getName]] && [dict get $loads [$net getName]] >= 3} continue
+        set added [expr {[dict exists $loads [$net getName]] ? [dict get $loads [$net getName]] : 0}]
+        if {$added >= 3} continue
         set gap [distance $point [center $flop]]
-        if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $net $name] }
+        if {$gap > [dbu 300]} continue
+        set pins [expr {[llength [$net getITerms]] + $added}]
+        if {$best eq "" || $pins < [lindex $best 0] || ($pins == [lindex $best 0] && $gap < [lindex $best 1])} {
+            set best [list $pins $gap $net $name]
+        }
     }
-    if {$best eq ""} { error "metal: no reset net for [inst_name $flop]" }
-    lassign $best gap net name
+    if {$best eq ""} { error "metal: no reset net within 300 um of [inst_name $flop]" }
+    lassign $best pins gap net name
     dict incr loads [$net getName]
-    puts [format "metal: %s takes its reset from %s, the net of %s %.1f um away" [inst_name $flop] [$net getName] $name [um $gap]]
+    puts [format "metal: %s takes its reset from %s (%d pins), the net of %s %.1f um away" \
+        [inst_name $flop] [$net getName] $pins $name [um $gap]]
     connect $flop RESET_B $net
 }
 
