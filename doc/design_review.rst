@@ -333,11 +333,13 @@ second base-layer build carries each fix.
      - The gate's test enable is ``scan_en``; only GATE is tied.
      - Scan shift on the base layers (7,797 bits) and the planted fault of a
        module gate's test enable tied low (``spare_gate_blocked``), caught
-       (2,194 bits wrong). With GATE tied high (F2) sign-off times the
-       links from those flops, and the stand-in script that timed them
-       with scan_en free is gone. A GATE planted low is not caught by
-       shift, which holds the test enable high (7,805 bits pass), so CI's
-       placement check covers it.
+       (2,194 bits wrong). With GATE tied high (F2) the test enable alone
+       no longer shuts the gate, so the planted fault ties GATE and the
+       test enable low (1,098 bits wrong on the second build's final
+       netlist). Sign-off times the links from those flops, and the
+       stand-in script that timed them with scan_en free is gone. A GATE
+       planted low alone is not caught by shift, which holds the test
+       enable high (7,805 bits pass), so CI's placement check covers it.
    * - F1
      - The clk reset release is left to timing repair, which made it 454
        buffers up to 48 deep, with 1,814 reset pins under 4.0 ns of

@@ -13,10 +13,11 @@ case $fault in
   # the first clock gate gets its test enable tied low, so it blocks the clock in shift
   scan_gate)
     pattern='s/(sky130_fd_sc_hd__sdlclkp_\d+\s+\S+\s*\((?:(?!\);).)*?\.SCE\()[^)]*\)/${1}1\x27b0)/s' ;;
-  # the first spare module's clock gate gets its test enable tied low, so its
-  # flops stop their chains in shift
+  # the first spare module's clock gate gets GATE and its test enable tied
+  # low, so it is shut and its flops stop their chains in shift (with GATE
+  # tied high, as the spares are, the test enable alone changes nothing)
   spare_gate)
-    pattern='s/(sky130_fd_sc_hd__sdlclkp_\d+\s+spare_\S+\s*\((?:(?!\);).)*?\.SCE\()[^)]*\)/${1}1\x27b0)/s' ;;
+    pattern='s/(sky130_fd_sc_hd__sdlclkp_\d+\s+spare_\S+\s*\((?:(?!\);).)*?)\.GATE\([^)]*\)((?:(?!\);).)*?\.SCE\()[^)]*\)/${1}.GATE(1\x27b0)${2}1\x27b0)/s' ;;
   # one bit of the formatter's buffer count loses its reset
   count_reset)
     pattern='s/(\\u_formatter\.buffer_count\[0\]\$\S*\s*\((?:(?!\);).)*?\.RESET_B\()[^)]*\)/${1}1\x27b1)/s' ;;

@@ -33,9 +33,9 @@ fail() {
 [ -s "$netlist" ] || fail "missing netlist $netlist"
 mkdir -p "$out" || fail "cannot make $out"
 
-# Planted fault, on a copy: the first clock gate in the netlist, or that of
-# the first spare module, gets its test enable tied low, so it blocks the
-# clock in shift.
+# Planted fault, on a copy: the first clock gate in the netlist gets its
+# test enable tied low, or that of the first spare cluster its GATE and test
+# enable, so it blocks the clock in shift.
 if [ -n "$fault" ]; then
   tests/faults/plant.sh $fault "$netlist" "$out/fault.v" || fail "fault does not apply to $netlist"
   netlist=$out/fault.v
