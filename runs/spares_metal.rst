@@ -187,9 +187,11 @@ module gate's GATE planted low on the placed database, the same CI check
 fails on 5 items (both flops' clock pins and scan inputs and the scan
 output of chain 0). Scan shift does not catch that fault, because shift
 holds the gate's test enable high: on the final netlist with
-``spare_m0_19_sdlclkp_1``'s GATE tied low it passed 7,805 bits. The planted
-scan fault therefore stays the test enable tied low (R26), and GATE tied
-low is covered by the placement check. Repair resized spares once they
+``spare_m0_19_sdlclkp_1``'s GATE tied low it passed 7,805 bits. With GATE tied
+high the test enable alone no longer shuts the gate either, so the planted
+scan fault of R26 ties both GATE and the test enable low, which shift
+catches (1,098 of 7,805 bits wrong), and GATE tied low alone is covered by
+the placement check. Repair resized spares once they
 were timed: the 13 sdfrtp_4 beside the occupancy bits became sdfrtp_1 in
 placement repair, so spares smaller than their names are given their own
 cell back after placement and global-route repair.
@@ -216,3 +218,66 @@ flops 683 to 1,409 um from the nearest spare flop, beyond the old reach of
 loop margin held at ``level`` alone, the ECO's repair of the shared fan-in
 took 1.4 ns from the paths to ``occupancy``, so the ECO holds the same
 margins as the base.
+
+Candidate bases. Each candidate was built to GDS and the hysteresis ECO run
+on it before the next change. Loop figures are on the flow's max-RC
+extraction, setup is the flow's own after the antenna stage.
+
+=================  ========  ===============  ===============  =================  ==================
+candidate          commit    base setup       base loop        revision setup     revision loop
+                                              occ. / level                        occ. / level
+=================  ========  ===============  ===============  =================  ==================
+tree, open gates   56bc225   +0.394           +1.476 / +1.494  -0.840             not measured
+loop margin 1.5    f62d347   +0.038, 1 slew   +3.302 / +3.873  stopped             --
+weak buffers out   bafaa70   +0.432           +3.304 / +3.874  -0.048 (read data)  +1.846 / +1.109
+spares restored    da8309f   +0.707           +3.210 / +3.816  +0.317             +2.533 / +1.655
+read data margin   c5b37d7   +0.807           +3.387 / +3.851  stopped             --
+row nodes split    c53e782   +0.260           +2.626 / +3.536  +0.306             +1.999 / +1.600
+nets renamed       0c157d6   +0.260           as c53e782       +0.306             as c53e782
+=================  ========  ===============  ===============  =================  ==================
+
+The revision of bafaa70 missed setup by 0.048 ns on ``access_rdata[3]``:
+its read mux for bits 0 to 5 is the ECO's copied cone, about 2.5 ns of
+nand2_8 and inverters behind 8 ns of the base's address decode across the
+die, which the ECO may not touch. The base now gives the read data 0.8 ns
+of repair margin, and the base part of that path came out 0.6 ns faster
+(+1.251 ns on c5b37d7 against +0.65 before). On da8309f the reset report
+failed on a row node at 0.632 ns and, after the ECO, on a leaf at 0.670 ns
+that had taken three ECO flops, so the row node on the busier side of an
+SRAM now feeds a second one across it, and leaves are sized to 0.3 ns on
+the placement estimate. Sign-off's frozen check on c53e782 could not read
+the netlist, because a reset buffer and its net shared a name; 0c157d6
+renames the nets and leaves the layout as it was.
+
+On 0c157d6 the reset report passes on the base layers (recovery +5.109 ns,
+removal +0.618 ns, slew 0.542 ns, load 0.21 of the limit) and on the
+revision (recovery +5.043 ns, slew 0.609 ns, load 0.40). The ECO took 12
+of the strip's 16 flops, added 362 cone cells and removed 85 dead ones.
+
+The marker in metal. On the second build's base layers the patch used 105
+spares: the 13 sdfrtp_4 beside the occupancy bits, 14 buffers at each of
+the three heights of the channel east of SRAM 3, 26 mux2 and 16 buffers at
+the output register, and 5 gates and 3 buffers of the module nearest the
+framing registers. Its route closed in one router call, and the flow's
+max-RC extraction found no slew or load fault (worst changed net 0.711 ns,
+from ``orbit_f`` to its first relay). On the revision the first route left
+52 shorts by SRAM 3's corners in the channel, and calls on the same wires
+stalled at 23, so the stage now routes the markers' nets again from new
+guides from the third call on; it then closed in four calls. The first
+clean revision layout had 18 reset pins at 0.76 ns: the nearest reset net
+to the snapshot flops was a leaf beside ``occupancy`` that carried three
+ECO flops already. The snapshot flops now take the reset net with the
+fewest pins within 300 um, and both marker layouts are clean at max RC
+(revision: 177 changed nets, 1,304 others moved, no clock net moved).
+
+The dry runs by load on these base layers (specification section Spare
+cells) pass only the constant. The marker's estimate reads 0.802 ns on the
+``orbit_f`` relay, where its routed layout reads 0.711 ns. The long wire and
+the qualifier are refused, because a drive-2 gate would have to drive more
+than 130 um, and the settings field finds no a21oi within 400 um of the
+bridge. What the plan still lacks, by the dry runs: gates and buffers within
+about 100 um of the framing registers and ``orbit_f``, a link pool nearer
+``link_frame[48..60]`` (it stands at the centroid of all 64 bits, 250 to
+400 um away), strong buffers at the admission pool for a 16-bit word, and
+more a21oi near the bridge. These are listed and were not built again.
+
