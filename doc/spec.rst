@@ -36,7 +36,8 @@ that it adds plus one (13 for the hysteresis revision, which adds 12).
 
 Each domain has its own active-low reset: ``rst_n`` for clk and ``presetn``
 for pclk. A reset is asserted asynchronously and released through a two-stage
-reset synchronizer (``reset_sync``). ``scan_mode`` bypasses both synchronizers.
+reset synchronizer (``reset_sync``). ``scan_mode`` bypasses both synchronizers. The clk reset reaches its pins
+through a tree of its own (section Floorplan).
 
 We count clk edges as E1, E2 and so on from the edge that samples a half at the
 port, and we say "cycle n" for the time between edge n and edge n+1. A register
@@ -559,25 +560,30 @@ arrival of the clk registers, and the port registers must stay within
 Reset tree. The clk reset leaves the synchronizer (``u_clk_reset``) at the
 west edge and reaches about 2,860 reset and set pins over the whole die. It is
 built like the clock, after placement and before timing repair, and repair
-leaves it alone. A trunk runs from the synchronizer's mux to a spine 30 um
-above the SRAM row, with one buf_16 node over each lane column, chained from
-west to east. Beside each spine node a column node feeds the north and lane
-bands and a row node at mid-row in the channel on the read strip's side of
-the SRAM, which feeds the strip and south bands. Each band of a column has one
-driver, which feeds at most six leaf buffers directly or through branch
-buffers, and each leaf drives at most 16 sinks within 250 um. No net of the
-tree runs much beyond 600 um. Since nothing repairs the tree later, its
-drivers are sized on the placement estimate to 0.5 ns of slew at ss and 60%
-of their capacitance limit. That leaves a reserve below the routed margins
-(0.625 ns at ss on max-RC extraction, 85% of the limit) for the routing and
-for the pins that the hysteresis ECO (12 flops) and a metal change (13 flops
-and about 300 um of wire) add. With 13 to 15 levels from the synchronizer to
-the farthest pin, the tree takes about 5 ns at ss, against the 12 ns that
-the repair chain of the first 1.2 build took. The aims are a recovery slack
-of at least 4.0 ns at ss and a removal slack of at least 0.1 ns at ff on
-every clk reset pin, with the tree's slew and load within the routed margins,
-and ``make reset-report`` checks them on every layout. The presetn tree of
-the bridge has 25 pins and is left to repair, and the report covers it alike.
+leaves it alone. Two trunks run from the synchronizer's mux, one to a spine
+30 um above the SRAM row and one to a spine 30 um below it, each with one
+buf_16 node under every lane column, chained from west to east. Beside each
+north spine node a column node feeds the north and lane bands and a row node
+at mid-row in the channel on the busier side of the SRAM. That row node
+feeds its side's read strip band and a second row node across the SRAM,
+which feeds the other side's. Each south spine node feeds the south band of
+its column. Each band of a column has one driver, which feeds at most six
+leaf buffers directly or through branch buffers, and each leaf drives at
+most 16 sinks within 250 um. No net of the tree runs much beyond 600 um.
+
+Nothing repairs the tree later, so its drivers are sized on the placement
+estimate to 0.5 ns of slew at ss (the leaves to 0.3 ns) and half their
+capacitance limit. That leaves a reserve below the routed margins (0.625 ns
+at ss on max-RC extraction, 85% of the limit) for the routing and for the
+pins that the hysteresis ECO (12 flops) and a metal change (13 flops) add,
+at most three of each to a net. The tree is 5 to 13 buffers deep, and its
+farthest pins see the release about 5.6 ns after the mux at ss, where the
+repair chain of the first 1.2 build was up to 48 buffers deep and left
+0.03 ns of recovery slack. The aims are a recovery slack of at least 4.0 ns
+at ss and a removal slack of at least 0.1 ns at ff on every clk reset pin,
+with the tree's slew and load within the routed margins, and ``make
+reset-report`` checks them on every layout. The presetn tree of the bridge
+has 25 pins and is left to repair, and the report covers it alike.
 
 Spare cells
 -----------
