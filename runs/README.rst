@@ -39,6 +39,13 @@ release 1.1 ECO     8c3bc2f   release       +0.42   0.00     +0.14  0/0       0 
 1.2 base marker     8a6843b   signoff       +0.11   0.00     +0.10  --        0    --          spares_metal.rst
 1.2 revision mark.  e197e2e   signoff part  +0.08   0.00     +0.09  --        --   --          spares_metal.rst
 1.2 ungated spares  8a6843b+  antenna_eco   -0.03   -0.05    +0.13  --        --   --          spares_metal.rst
+1.2b tree, gates    56bc225   antenna_eco   +0.39   0.00     +0.15  --        0    --          spares_metal.rst
+1.2b loop margin    f62d347   antenna_eco   +0.04   0.00     +0.13  --        0    --          spares_metal.rst
+1.2b weak buffers   bafaa70   signoff part  +0.63   0.00     +0.11  --        --   --          spares_metal.rst
+1.2b rev. of it     bafaa70   antenna_eco   -0.05   -0.05    +0.13  --        0    --          spares_metal.rst
+1.2b restored       da8309f   antenna_eco   +0.71   0.00     +0.13  --        0    --          spares_metal.rst
+1.2b row nodes      c53e782   signoff part  +0.19   0.00     +0.13  23,318/0  --   --          spares_metal.rst
+1.2b rev. of it     c53e782   signoff part  +0.20   0.00     +0.10  --        --   --          spares_metal.rst
 ==================  ========  ============  ======  =======  =====  ========  ===  ==========  ===========================
 
 The two release 1.0 figures come from ``make route-overflow`` on the saved
