@@ -29,19 +29,7 @@ concentrator_eco,setup_slack_ns,0.196076
 concentrator_eco,synth_cells,26226
 concentrator_eco,timed_endpoints,36348
 concentrator_eco,wire_length_um,6.02614e+06
-concentrator_metal,cell_area_um2,543927
-concentrator_metal,core_area_um2,5.5962e+06
-concentrator_metal,die_area_um2,5.72351e+06
-concentrator_metal,excepted_endpoints,6000
-concentrator_metal,exceptions,8
-concentrator_metal,hold_slack_ns,0.117206
-concentrator_metal,logic_power_mw,47.2224
-concentrator_metal,max_delays_ns,62.475
-concentrator_metal,period_ns,12.475
-concentrator_metal,power_mw,130.823
-concentrator_metal,setup_slack_ns,0.188781
-concentrator_metal,synth_cells,26110
-concentrator_metal,wire_length_um,5.88111e+06
+concentrator_eco_metal,bench_link_busy_permille,1000
 concentrator_eco_metal,cell_area_um2,557151
 concentrator_eco_metal,core_area_um2,5.5962e+06
 concentrator_eco_metal,die_area_um2,5.72351e+06
@@ -54,4 +42,20 @@ concentrator_eco_metal,period_ns,12.475
 concentrator_eco_metal,power_mw,131.642
 concentrator_eco_metal,setup_slack_ns,0.194012
 concentrator_eco_metal,synth_cells,26175
+concentrator_eco_metal,timed_endpoints,36706
 concentrator_eco_metal,wire_length_um,6.04981e+06
+concentrator_metal,bench_link_busy_permille,1000
+concentrator_metal,cell_area_um2,543927
+concentrator_metal,core_area_um2,5.5962e+06
+concentrator_metal,die_area_um2,5.72351e+06
+concentrator_metal,excepted_endpoints,6000
+concentrator_metal,exceptions,8
+concentrator_metal,hold_slack_ns,0.117206
+concentrator_metal,logic_power_mw,47.2224
+concentrator_metal,max_delays_ns,62.475
+concentrator_metal,period_ns,12.475
+concentrator_metal,power_mw,130.823
+concentrator_metal,setup_slack_ns,0.188781
+concentrator_metal,synth_cells,26110
+concentrator_metal,timed_endpoints,36658
+concentrator_metal,wire_length_um,5.88111e+06
