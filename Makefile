@@ -340,6 +340,19 @@ handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corn
 	$(MAKE) --no-print-directory metal-handoff
 	$(MAKE) --no-print-directory eco-metal-handoff
 
+# masks that each marker change touches, from via and wire counts of its
+# routed DEF against its base layers'; reads only, and fails on a missing DEF
+.PHONY: metal-masks
+metal-masks:
+	$(PYTHON_EXE) flow/metal_masks.py $(RUN)/$(FINAL_STAGE).def $(METAL_RUN)/final.def
+	$(PYTHON_EXE) flow/metal_masks.py $(ECO_FINAL).def $(ECO_METAL_RUN)/final.def
+
+# port timing and insertion delays of the hand-off views that are built, for
+# the integration notes; fails when there is none or one lacks an arc
+.PHONY: view-figures
+view-figures:
+	$(PYTHON_EXE) flow/view_figures.py $(wildcard $(BUILD)/handoff/*/$(DESIGN_TOP)_*.lib)
+
 $(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(RUN)/$(FINAL_STAGE).odb flow/handoff.tcl constraints/view.sdc constraints/concentrator.sdc
 	@mkdir -p $(@D) $(LOGS)
 	STAGE_INPUT=$< HANDOFF_CORNER=$* HANDOFF_LIB=$(HANDOFF_LIB_$*) HANDOFF_RC_RULES=$(HANDOFF_RC_$*) \

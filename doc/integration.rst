@@ -24,12 +24,22 @@ leaves the register at 0 sees the same thresholds in both, except that with
 HYSTERESIS at 0 a level falls one word later, when the occupancy goes below
 its watermark rather than down to it.
 
+Release 1.2 adds a third and a fourth layout: each revision with the orbit
+marker's occupancy made in metal only (the Concentrator specification,
+section Occupancy in the orbit marker). Every cell, the pins, the outline,
+met5 and the clock trees stay as in that revision's base layers, so the
+chip's floorplan serves all four. At the ports, only ``link_frame`` changes,
+and only in orbit marker words: bits 28:16 carry the 13-bit FIFO occupancy
+of the cycle that the specification names, where they were zero. Markers lie
+outside the CRC, so a receiver that ignores bits 28:16 is not affected.
+
 Views
 -----
 
-``make handoff`` writes the views of each revision's routed layout, those of
-the base to ``build/handoff/concentrator/`` and those of the hysteresis
-revision, with the same file names, to ``build/handoff/concentrator_eco/``:
+``make handoff`` writes the views of each of the four routed layouts, with
+the same file names, to ``build/handoff/concentrator/`` (base),
+``concentrator_eco/`` (hysteresis revision), ``concentrator_metal/`` and
+``concentrator_eco_metal/`` (each with the marker in metal):
 
 ============================================  ===================================
 file                                          contents
@@ -108,19 +118,53 @@ The clk tree of release 1.1 is a trunk and a spine with a tap over each lane
 column, which made the insertion about 1.2 ns longer at ss than release
 1.0's (5.34 to 5.92 ns at ss and 1.97 to 2.12 ns at ff).
 
-The hysteresis revision keeps every clock buffer in place. Its twelve new
+The hysteresis revision keeps every clock buffer in place, its twelve new
 flip-flops hang on existing leaf nets, and its routing changes some leaf
-wires, so its views give slightly later arrivals:
+wires. In release 1.1 its views gave clk at 6.54 to 7.14 ns at ss and 2.35
+to 2.58 ns at ff.
 
-=====  ==================  ==================
-clock  ss, 1.60 V, 100 C   ff, 1.95 V, -40 C
-=====  ==================  ==================
-clk    6.54 to 7.14        2.35 to 2.58
-pclk   0.81 to 0.85        0.31 to 0.34
-=====  ==================  ==================
+Release 1.2's views (``make handoff`` in the release run of release 1.2)
+give, on the same terms (ns):
 
+========================  ===============  ===============  =============  =============
+layout                    clk, ss          clk, ff          pclk, ss       pclk, ff
+========================  ===============  ===============  =============  =============
+base layers               6.56 to 7.62     2.33 to 2.70     1.01 to 1.07   0.39 to 0.41
+base, marker in metal     6.56 to 7.63     2.34 to 2.70     1.01 to 1.07   0.39 to 0.41
+revision                  6.58 to 7.77     2.34 to 2.74     1.01 to 1.08   0.39 to 0.41
+revision, marker          6.58 to 7.78     2.35 to 2.74     1.01 to 1.08   0.39 to 0.41
+========================  ===============  ===============  =============  =============
+
+The latest clk arrivals grew by about 0.5 ns against 1.1, because the
+admission loop's ``level`` registers are clocked four delay cells late on
+purpose (specification section Floorplan) and the loop's tap now carries
+the spare flops of the hysteresis strip. The marker change moves no clock
+buffer, and its arrivals differ from its base layers' by 0.01 ns at most.
 The chip's clock tree balances its other clk sinks against the figures of
-the revision that it takes.
+the layout that it takes.
+
+Port timing of the same views at each corner's first table point, against
+1.1's base (ns from the clk pin; a negative setup means that the input may
+arrive that much after the edge). ``make view-figures`` reads them from the
+views: the output time is the later of the rise and fall arcs, as the
+earliest and the latest bit. The 1.1 row comes from the views of the
+``release-1.1`` tag, built again for this table.
+
+==========================  =============  ============  =================  ===============
+layout                      link_frame     link_frame    dig_data setup     dig_data hold
+                            out, ss        out, ff       ss (ff)            ss (ff)
+==========================  =============  ============  =================  ===============
+1.1 base                    8.22 to 8.99   2.92 to 3.14  -2.94 (-1.23)      5.83 (2.12)
+1.2 base layers             8.09 to 9.08   2.85 to 3.15  -2.78 (-1.19)      5.97 (2.11)
+1.2 base, marker in metal   8.12 to 9.13   2.86 to 3.16  -2.79 (-1.19)      5.97 (2.11)
+1.2 revision                8.10 to 9.13   2.85 to 3.16  -2.89 (-1.22)      5.98 (2.11)
+1.2 revision, marker        8.14 to 9.18   2.86 to 3.18  -2.90 (-1.22)      5.99 (2.11)
+==========================  =============  ============  =================  ===============
+
+The dig_data columns give the worst bit. The marker change adds a mux in
+front of 26 of the 64 output flops, which is inside the block, so
+``link_frame`` still leaves its registers directly and its clock-to-output
+moves by at most 0.05 ns.
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through a
 two-stage synchronizer in their own domain. Either can be asserted at any
@@ -139,10 +183,12 @@ Test
 ----
 
 Eight scan chains shift at 20 MHz with ``scan_en`` and ``scan_mode`` high.
-Chains 0 to 6 hold the clk flip-flops (1,013 to 1,014 each in the base) and
-shift on ``clk``. Chain 7 holds the pclk flip-flops (53) and shifts on
-``pclk``. Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. The
-hysteresis revision puts its twelve new flip-flops into the clk chains next
-to the flip-flops whose clock leaf they share, so its chains 0 to 6 hold
-1,013 to 1,019 flip-flops. The test program takes the chain lengths of the
-revision that the chip carries.
+Chains 0 to 6 hold the clk flip-flops and shift on ``clk``. Chain 7 holds
+the pclk flip-flops (53) and shifts on ``pclk``. Each chain runs from
+``scan_in[i]`` to ``scan_out[i]``. In release 1.2 the clk chains hold 1,034
+to 1,035 flip-flops each, the spare flip-flops among them. The hysteresis
+revision and the marker change take spare flip-flops that are stitched
+already and add none, so all four 1.2 layouts have the same chain lengths.
+(In release 1.1 the base's clk chains held 1,013 to 1,014 and the
+revision's 1,013 to 1,019.) The test program takes the chain lengths of the
+layout that the chip carries.
