@@ -380,7 +380,9 @@ second base-layer build carries each fix.
        registers 1.5 ns and the ECO's read data 0.8 ns above the clock's
        uncertainty, in the base and in the ECO.
      - ``make eco-timing-signoff`` and the marker layouts' loop on their
-       sign-off parasitics.
+       sign-off parasitics: in the release run of release 1.2 the base
+       keeps +3.711 ns and the revision +1.766 ns to ``level``, and the
+       base marker change loses 0.019 ns.
    * - R27
      - Module flops without a gate leave the marker patch no load enable:
        it finds the gate by walking up the clock net.
@@ -393,8 +395,9 @@ second base-layer build carries each fix.
      - serious
      - The patch drives and receives each long leg with a non-inverting
        spare of drive 4 or more, takes a repeater at each height of the
-       channel, and refuses a net longer than 150 um from a drive-2 gate.
-     - Sign-off electrical on both marker layouts.
+       channel, and refuses a net longer than 130 um from a drive-2 gate.
+     - Sign-off electrical on both marker layouts (release runs of
+       release 1.2).
    * - R29
      - The revision's loop needs the ECO to cost less: it took no spare
        flop and put its flops on slots' leaves 187 to 293 um away.
