@@ -22,12 +22,43 @@ set beside [dbu 100]
 # snapshot flops
 set occupancy [lmap bit $bits { register u_admission.occupancy\[$bit\] }]
 set snapshot [take_each sdfrtp [lmap register $occupancy { center $register }] adm 4]
+#
+# The occupancy flops are of drive 1 and their Q starts the loop's paths to
+# level. A pin and its wire on Q cost the revision's loop 0.17 ns on sign-off
+# parasitics (occupancy[1], whose Q slew went from 0.15 to 0.27 ns). With
+# METAL_SNAPSHOT_TAP = buffer, the snapshot takes the bit after the strongest
+# non-inverting buffer of drive 4 or more that Q drives, and Q only where
+# there is none; with q, the release 1.2 layouts' choice, it takes Q.
+proc strong_copy {net} {
+    set best ""
+    set best_drive 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {__(buf|clkbuf)_(\d+)$} [[$inst getMaster] getName] -> kind drive] || $drive < 4} continue
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL" && $drive > $best_drive} {
+            set best $out
+            set best_drive $drive
+        }
+    }
+    if {$best eq ""} { return $net }
+    return $best
+}
+if {$::env(METAL_SNAPSHOT_TAP) ni {q buffer}} {
+    error "metal: METAL_SNAPSHOT_TAP is $::env(METAL_SNAPSHOT_TAP), not q or buffer"
+}
 foreach flop $snapshot register $occupancy bit $bits {
     set gap [distance [center $flop] [center $register]]
     if {$gap > $beside} {
         error [format "metal: %s stands %.0f um from occupancy bit %d" [inst_name $flop] [um $gap] $bit]
     }
-    connect $flop D [pin_net $register Q]
+    set source [pin_net $register Q]
+    if {$::env(METAL_SNAPSHOT_TAP) eq "buffer"} {
+        set source [strong_copy $source]
+    }
+    puts "metal: snapshot of occupancy bit $bit from [$source getName]"
+    connect $flop D $source
 }
 
 # Each snapshot flop takes, among the reset nets of the registers within

@@ -210,4 +210,7 @@ export METAL_CHANNEL = 3
 # weakest such spare (a21oi_2, rising) stays within 0.75 ns at ss.
 export METAL_WEAK_REACH = 130
 METAL_ROUNDS = 6
-METAL_SETTINGS = SPARE_REACH METAL_PATCH METAL_CHANNEL METAL_WEAK_REACH
+# where the marker's snapshot flops take the occupancy bits: q (the flops'
+# own Q, as in release 1.2) or buffer (after the strongest buffer on Q)
+export METAL_SNAPSHOT_TAP ?= q
+METAL_SETTINGS = SPARE_REACH METAL_PATCH METAL_CHANNEL METAL_WEAK_REACH METAL_SNAPSHOT_TAP
