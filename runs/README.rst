@@ -46,6 +46,11 @@ release 1.1 ECO     8c3bc2f   release       +0.42   0.00     +0.14  0/0       0 
 1.2b restored       da8309f   antenna_eco   +0.71   0.00     +0.13  --        0    --          spares_metal.rst
 1.2b row nodes      c53e782   signoff part  +0.19   0.00     +0.13  23,318/0  --   --          spares_metal.rst
 1.2b rev. of it     c53e782   signoff part  +0.20   0.00     +0.10  --        --   --          spares_metal.rst
+release 1.2 base    0f8dd87   release       +0.19   0.00     +0.13  23,318/0  0    543,927     release_1.2.rst
+release 1.2 ECO     0f8dd87   release       +0.20   0.00     +0.10  0/0       0    557,151     release_1.2.rst
+1.2 base marker     72edb0a   release       +0.19   0.00     +0.12  --        0    543,927     release_1.2.rst
+1.2 ECO marker      72edb0a   release       +0.19   0.00     +0.10  --        0    557,151     release_1.2.rst
+ECO marker tap      a32d0ed   metal         --      --       --     --        --   --          spares_metal.rst
 ==================  ========  ============  ======  =======  =====  ========  ===  ==========  ===========================
 
 The two release 1.0 figures come from ``make route-overflow`` on the saved
@@ -68,3 +73,10 @@ antenna and power checks alone.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` and holds
 the figures that its record check compares.
+
+The release 1.2 rows come from the release runs: the base layers and the
+revision from ``make signoff`` on a clean clone of 0f8dd87, the marker
+layouts from their whole runs on a clean clone of 72edb0a (the same
+layouts). The row of the marker tap is the revision's marker change made
+again with ``METAL_SNAPSHOT_TAP=buffer``; it was judged by its loop on the
+flow's max-RC extraction and not signed off.

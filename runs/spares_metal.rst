@@ -281,3 +281,39 @@ about 100 um of the framing registers and ``orbit_f``, a link pool nearer
 400 um away), strong buffers at the admission pool for a 16-bit word, and
 more a21oi near the bridge. These are listed and were not built again.
 
+
+After the release: the revision's marker loop
+----------------------------------------------
+
+In the release runs (``runs/release_1.2.rst``) the revision's marker change
+loses 0.173 ns of loop slack to ``level`` on sign-off parasitics (+1.766 to
++1.593 ns), where 0.05 ns is allowed; the base's loses 0.019 ns. The worst
+path starts at ``occupancy[1]``, a drive-1 sdfrtp whose Q net gained the
+snapshot flop's D pin and its wire: Q's load went from 0.01 to 0.02 pF, its
+slew from 0.15 to 0.27 ns, and the flop and the buffer after it from 0.96 to
+1.11 ns; the path is otherwise the same cells.
+
+Attempt 1 (a32d0ed, ``METAL_SNAPSHOT_TAP=buffer``): the snapshot flop takes
+the bit after the strongest non-inverting buffer of drive 4 or more on Q,
+where Q drives one (7 of the 13 bits; ``occupancy[1]`` from its buf_6), and
+Q otherwise. The revision's marker change was made again with it on the
+release run's revision layers, and its loop read on the flow's max-RC
+extraction of each layout:
+
+==========================  ===============  ===============  ===========
+layout                      occupancy        level            lost
+==========================  ===============  ===============  ===========
+revision layers             +1.999           +1.600           --
+marker, release (tap on Q)  +1.980           +1.402           0.198
+marker, attempt 1           +1.972           +1.522           0.078
+==========================  ===============  ===============  ===========
+
+The metal stage closed in one round of four router calls (35, 21, 1 and 0
+violations; 177 changed nets, 1,679 others moved, no clock net moved); its
+timing of the 39 changed endpoints
+gave setup +1.512 ns at ss and hold +0.190 ns at ff, with no slew or load
+fault at max RC. Of the 0.078 ns left, 0.04 ns is a later clock arrival at
+``occupancy[1]`` (7.44 to 7.48 ns; no clock net moved, so the extraction of
+its leaf changed beside new wires, which was not read further) and the rest
+the buffer's second load. The attempt is not signed off, the release
+layouts keep the tap on Q, and the 0.05 ns target stays missed.
