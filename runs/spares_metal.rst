@@ -315,5 +315,7 @@ gave setup +1.512 ns at ss and hold +0.190 ns at ff, with no slew or load
 fault at max RC. Of the 0.078 ns left, 0.04 ns is a later clock arrival at
 ``occupancy[1]`` (7.44 to 7.48 ns; no clock net moved, so the extraction of
 its leaf changed beside new wires, which was not read further) and the rest
-the buffer's second load. The attempt is not signed off, the release
+the buffer's second load. The layout was first made from a working copy
+of the change and made again from a32d0ed with the setting: the two DEFs
+are equal byte for byte. The attempt is not signed off, the release
 layouts keep the tap on Q, and the 0.05 ns target stays missed.
