@@ -278,7 +278,9 @@ reset-reports` the reset trees of all four. With `SIGNOFF_FLAGS=--release`
 every whole run applies the release bars. `make handoff` writes the views
 for chip integration (GDS, LEF abstract, netlist, constraints, and Liberty
 and SPEF at ss and ff) of all four layouts to `build/handoff/`;
-`doc/integration.rst` describes them.
+`doc/integration.rst` describes them, and `make view-figures` reads their
+insertion delays and port timing. `make metal-masks` counts the contacts,
+vias and wires of each marker layout against its base layers.
 
 ## Where things are
 
