@@ -20,9 +20,10 @@ too. The only difference at the registers is WATERMARK_CONTROL (0x21C): in
 the base it reads 0 and ignores writes, and in the hysteresis revision bits
 5:0 hold HYSTERESIS, which holds the level up as the FIFO drains (see the
 Concentrator specification, section Hysteresis revision). Software that
-leaves the register at 0 sees the same thresholds in both, except that with
-HYSTERESIS at 0 a level falls one word later, when the occupancy goes below
-its watermark rather than down to it.
+leaves the register at 0 and writes the watermarks in ascending order sees
+the same thresholds in both, except that with HYSTERESIS at 0 a level falls
+one word later, when the occupancy goes below its watermark rather than down
+to it.
 
 Release 1.2 adds a third and a fourth layout: each revision with the orbit
 marker's occupancy made in metal only (the Concentrator specification,
@@ -97,7 +98,7 @@ pins has about 0.5% left.
 Clocks and resets
 -----------------
 
-``clk`` (80.16 MHz) and ``pclk`` (10 MHz) are asynchronous to each other.
+``clk`` (80.16 MHz) and ``pclk`` (8 to 10 MHz) are asynchronous to each other.
 Each enters on the west edge and has its own tree inside the block, so the
 chip delivers them as plain clock inputs. The port budgets of the interface
 document count from the mean arrival of the clock at the block's port
@@ -168,8 +169,9 @@ moves by at most 0.05 ns.
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through a
 two-stage synchronizer in their own domain. Either can be asserted at any
-time and in any order. After ``rst_n`` is released, APB transfers may end with
-PSLVERR for up to eight pclk cycles. The chip holds ``scan_mode`` and
+time and in any order. After ``rst_n`` is released, an APB transfer may end
+with PSLVERR; a transfer whose setup phase comes eight or more pclk cycles
+after ``rst_n`` rises ends normally. The chip holds ``scan_mode`` and
 ``scan_en`` low in functional use.
 
 Fast commands

@@ -14,7 +14,7 @@ port                width  dir     clock  side and use
 ``clk``             1      in      --     west; core clock, 80.16 MHz
 ``rst_n``           1      in      --     west; clk-domain reset, active low,
                                           asynchronous assert
-``pclk``            1      in      --     west; APB clock, 10 MHz
+``pclk``            1      in      --     west; APB clock, 8 to 10 MHz
 ``presetn``         1      in      --     west; pclk-domain reset, active low
 ``dig_data``        792    in      clk    north, slot order, slot 0 west;
                                           36 slots of charge (12) and time (10)
@@ -108,7 +108,8 @@ A transfer ends when ``apb_pready`` is 1 in the access phase. It is held low
 while the transfer crosses to clk and back, about four to five pclk cycles, and
 up to eight when the previous transfer's handshake has not yet returned to
 idle. ``apb_pslverr`` is 1 in the ending cycle for the cases above.
-``apb_prdata`` is valid in the ending cycle of a read and 0 otherwise.
+``apb_prdata`` carries the register in the ending cycle of a read that ends
+with OKAY, and is 0 otherwise, also on a read that ends with PSLVERR.
 
 Where requests meet
 -------------------
@@ -159,10 +160,12 @@ a half or command in reset      ignored; nothing is counted
 APB transfer while ``rst_n``    PSLVERR, no effect
 is low
 APB transfer in the first       PSLVERR with no effect, or a normal ending
-cycles after ``rst_n``          with full effect; from eight pclk cycles
-releases                        after the release, always a normal ending
-APB transfer while              not accepted; ``apb_pready`` stays 0
-``presetn`` is low
+cycles after ``rst_n``          with full effect; a transfer whose setup
+releases                        phase comes eight or more pclk cycles after
+                                ``rst_n`` rises always ends normally
+APB transfer while              not accepted; ``apb_pready`` stays 0, and a
+``presetn`` is low              transfer held through the release then ends
+                                as one in the first cycles after it
 transfer cut short by           full effect or none
 ``presetn``
 APB transfer in the first       waits, with ``apb_pready`` low, until the clk

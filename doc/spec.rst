@@ -24,15 +24,16 @@ clk        ``clk``     12.475 ns    50 ns        all datapath, settings, SRAMs
 pclk       ``pclk``    100 ns       50 ns        APB bridge, pclk side only
 =========  ==========  ===========  ===========  ==============================
 
-clk is twice the bunch clock. pclk comes from slow control and is asynchronous
-to clk. The modes are ``func`` and ``shift``. In shift, ``scan_en`` and
-``scan_mode`` are held at 1. Eight scan chains shift at 20 MHz. Chains 0 to 6
-hold the clk flip-flops, balanced, and chain 7 holds the pclk flip-flops, so no
-chain crosses domains. In the base the clk chains differ by at most one
-flip-flop. A revision made as a change to the laid-out base does not balance
-them again. Each flip-flop that it adds joins the chain of a neighbour on its
-clock leaf, so its clk chains may differ by at most the number of flip-flops
-that it adds plus one (13 for the hysteresis revision, which adds 12).
+clk is twice the bunch clock. pclk comes from slow control, runs at 8 to 10 MHz
+and is asynchronous to clk. The modes are ``func`` and ``shift``. In shift,
+``scan_en`` and ``scan_mode`` are held at 1. Eight scan chains shift at 20 MHz.
+Chains 0 to 6 hold the clk flip-flops, balanced, and chain 7 holds the pclk
+flip-flops, so no chain crosses domains. In the base the clk chains differ by
+at most one flip-flop. A revision made as a change to the laid-out base does
+not balance them again. Each flip-flop that it adds joins the chain of a
+neighbour on its clock leaf, so its clk chains may differ by at most the number
+of flip-flops that it adds plus one (13 for the hysteresis revision, which adds
+12).
 
 Each domain has its own active-low reset: ``rst_n`` for clk and ``presetn``
 for pclk. A reset is asserted asynchronously and released through a two-stage
@@ -343,8 +344,8 @@ at the ports:
 * the apply edge is the first edge at or after e+2 that starts a crossing;
 * thresholds and offsets apply from the crossing that starts at the apply
   edge, for both its halves;
-* watermarks apply to the level computed at the edge after the apply edge and
-  later;
+* watermarks and HYSTERESIS apply to the level computed at the edge after the
+  apply edge and later;
 * the pending values used are those after the edge before the apply edge, so a
   write that lands on the apply edge itself waits for the next orbit.
 
@@ -363,9 +364,13 @@ by the protocol and cross as data qualified by the request, and the read data
 is registered in clk before the acknowledge and crosses back the same way.
 
 The clk side does each access at one clk edge: a write lands at that edge, and
-a read returns register values as they stand in the cycle before it. A counter
-read therefore includes every increment up to the edge before the access, and
-an increment at the access edge shows in the next read. A transfer takes about
+a read returns register values as they stand in the cycle before it. The
+access edge is the fourth clk edge after the pclk edge at which the bridge
+raises its request (the edge that samples the access phase, or a later one
+while the previous handshake returns to idle), or the fifth when the
+request's synchronizer resolves late. A counter read therefore includes every
+increment up to the edge before the access, and an increment at the access
+edge shows in the next read. A transfer takes about
 four to five pclk cycles, and back-to-back transfers about eight each, because
 the handshake returns to idle between them.
 
@@ -374,23 +379,23 @@ read-only register, an address with ``apb_paddr[1:0]`` not zero, and every
 transfer while the clk domain is in reset. After the clk domain leaves reset,
 the clk side accepts requests only once it has seen the request low, so a
 request left over from before the reset never runs. Until the bridge sees the
-clk side ready again a transfer may end with PSLVERR; from eight pclk cycles
-after ``rst_n`` is released every transfer ends normally.
+clk side ready again a transfer may end with PSLVERR; a transfer whose setup
+phase comes eight or more pclk cycles after ``rst_n`` rises ends normally.
 
-The clk side reports its reset to the bridge with a ready flag. The flag is
-low from the assertion of ``rst_n`` until 32 clk edges after the clk domain is
-released, and after that until the clk side sees the request low, and no
-access starts while it is low. The bridge sees the flag through a two-flop
+The clk side reports its reset to the bridge with a ready flag. The flag is low
+from the assertion of ``rst_n`` until 32 clk edges after the clk domain is
+released, and after that until the clk side sees the request low, and no access
+starts while it is low. The bridge sees the flag through a two-flop
 synchronizer and answers a pending request with PSLVERR once it sees the flag
-low. Because the flag stays low for more than three pclk cycles, the bridge
-sees every reset, even a pulse on ``rst_n`` shorter than a clk cycle, before
-a request that it raised in the meantime could run. So a transfer that is in
-flight when ``rst_n`` is asserted ends with PSLVERR, or normally if its
-acknowledge had already reached the bridge, and never waits for an
-acknowledge that cannot come. A write that ends with PSLVERR has no effect:
-either it never ran, or it ran before the reset, which returned the register
-to its reset value. A write that ends normally leaves the written value, or
-the reset value if the reset came after the write.
+low. Because the flag stays low for more than three pclk cycles at 8 MHz and
+above, the bridge sees every reset, even a pulse on ``rst_n`` shorter than a
+clk cycle, before a request that it raised in the meantime could run. So a
+transfer that is in flight when ``rst_n`` is asserted ends with PSLVERR, or
+normally if its acknowledge had already reached the bridge, and never waits for
+an acknowledge that cannot come. A write that ends with PSLVERR has no effect:
+either it never ran, or it ran before the reset, which returned the register to
+its reset value. A write that ends normally leaves the written value, or the
+reset value if the reset came after the write.
 
 The register map is in the Concentrator interface document.
 
@@ -743,8 +748,10 @@ U. When U < L the level falls to U only once the occupancy is below the
 watermark of level L (WM_L) minus HYSTERESIS; otherwise it stays at L. The
 difference WM_L - HYSTERESIS is formed signed and one bit wider and is taken
 as at least 1. So when HYSTERESIS is at or above WM_L (for example WM1 = 40 and
-HYSTERESIS = 63) the level falls once the FIFO is empty, rather than never, and
-no unsigned wrap can let it fall early.
+HYSTERESIS = 63) the level falls only once the FIFO is empty, and no unsigned
+wrap can let it fall early. While a crossing starts every second edge the
+occupancy stays at 2 or more, so with WM_L - HYSTERESIS at 2 or below the
+level holds until the crossings stop.
 
 Note that HYSTERESIS at 0 does not give the base behaviour exactly. When the
 new occupancy equals WM_L, the base lets the level fall, because a level
