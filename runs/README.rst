@@ -80,3 +80,7 @@ layouts from their whole runs on a clean clone of 72edb0a (the same
 layouts). The row of the marker tap is the revision's marker change made
 again with ``METAL_SNAPSHOT_TAP=buffer``; it was judged by its loop on the
 flow's max-RC extraction and not signed off.
+
+``continuous_integration.rst`` gives the steps of ``.ci/run`` with their
+times on a clean clone, and the scratch branches on which the marker
+revisions' steps were seen failing.

@@ -246,7 +246,12 @@ and continuous integration (`bash .ci/run`) runs it, then the admission
 trace check (`tests/trace/run.sh`), the flow through global placement and
 scan stitching with its own checks (`make ci-flow`), the equivalence checks
 (`make equiv-synth equiv`), the revision's function checks and admission
-trace on its patched copy, and the early sign-off on the placed layout.
+trace on its patched copy, the same for each marker revision on its
+patched copy (`make metal-src`, `make eco-metal-src`; lock, design and
+bench of `signoff/concentrator_metal.toml` and
+`concentrator_eco_metal.toml`, whose benches check the orbit marker's bits
+28:16, and the admission trace), and the early sign-off on the placed
+layout. The steps and their times are in `runs/continuous_integration.rst`.
 
 `make gds` builds from synthesis through routing and the antenna ECO to a
 merged GDS in `build/`, one stage at a time with a saved database; a stage is
