@@ -25,11 +25,11 @@ pclk       ``pclk``    100 ns       50 ns        APB bridge, pclk side only
 =========  ==========  ===========  ===========  ==============================
 
 clk is twice the bunch clock. pclk comes from slow control, runs at 8 to 10 MHz
-and is asynchronous to clk. The modes are ``func`` and ``shift``. In shift,
-``scan_en`` and ``scan_mode`` are held at 1. Eight scan chains shift at 20 MHz.
-Chains 0 to 6 hold the clk flip-flops, balanced, and chain 7 holds the pclk
-flip-flops, so no chain crosses domains. In the base the clk chains differ by
-at most one flip-flop. A revision made as a change to the laid-out base does
+in func and is asynchronous to clk. The modes are ``func`` and ``shift``. In
+shift, ``scan_en`` and ``scan_mode`` are held at 1. Eight scan chains shift at
+20 MHz. Chains 0 to 6 hold the clk flip-flops, balanced, and chain 7 holds the
+pclk flip-flops, so no chain crosses domains. In the base the clk chains differ
+by at most one flip-flop. A revision made as a change to the laid-out base does
 not balance them again. Each flip-flop that it adds joins the chain of a
 neighbour on its clock leaf, so its clk chains may differ by at most the number
 of flip-flops that it adds plus one (13 for the hysteresis revision, which adds
